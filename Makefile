@@ -1,0 +1,9 @@
+PYTHON ?= python3
+BUILD ?= build
+DOT_UNITS ?= 1
+
+.PHONY: all
+all: cases bench
+
+include $(sort $(wildcard mk/*.mk))
+-include tools/tools.mk

@@ -1,0 +1,365 @@
+Solleret-ITU specification
+==========================
+
+Solleret-ITU is the instance transform and oriented-box test unit of the
+ray-tracing core. Traversal hands it a ray at an instance leaf. The unit
+fetches the 96-byte instance record, transforms the ray into the instance's
+object space, and tests it against the four child boxes of the instance's
+root node. Results leave in arrival order. The unit is one flat hard macro,
+``solleret_itu``, closed at 943 ps (1.06 GHz) at the SS corner (0.63 V,
+100 C) in the ASAP7 kit.
+
+The ports and registers are specified in the interface document
+(``interface.rst``) and the register map (``registers.rst``). This document
+covers the internal organisation, the arithmetic, the pipeline schedule,
+reset, clocking and the floorplan.
+
+Units
+-----
+
+=================  ==============================  =========================================
+module             instances                       work
+=================  ==============================  =========================================
+ray_intake         u_intake                        input register, slot allocation, stash write
+instance_cache     u_cache                         tags, line states, line locks, L1 requests, fills
+issue_scheduler    u_issue                         oldest ready slot, SRAM reads, row phase
+dot_product        u_dot[DOT_UNITS]                one transform row per cycle
+reciprocal         u_reciprocal                    1/d per axis, one per cycle
+offset_multiply    u_offset                        -o times 1/d per axis, rounded down and up
+plane_unit         u_plane[4 x DOT_UNITS]          one plane distance per cycle each
+box_test           u_box                           t-near, t-far, hit mask, child order
+reorder_buffer     u_reorder                       result store, in-order retirement
+apb_registers      u_apb                           APB slave, clock crossing, base, counters
+bus_passthrough    u_bus                           two flop stages on the L1 return bus
+sram_64x256        u_stash_ray, u_record0..2,      single-port 64 x 256 memory wrapper
+                   u_reorder_result
+sram_64x28         u_stash_tag, u_reorder_flags    single-port 64 x 28 memory wrapper
+clock_gate         (many)                          ICG wrapper with test enable
+synchronizer       (several)                       two- or three-stage synchronizer
+=================  ==============================  =========================================
+
+Data formats
+------------
+
+All floating-point values are IEEE 754 binary32. Vectors are packed with x in
+bits 31:0, y in bits 63:32 and z in bits 95:64.
+
+Instance record
+~~~~~~~~~~~~~~~
+
+The record of instance ``n`` is 96 bytes at byte address
+``base + 96 * n``. It arrives as three 256-bit beats. Word ``k`` of a beat is
+bits ``32k+31:32k``.
+
+=====  =====================================================================
+beat   contents
+=====  =====================================================================
+0      words 0 to 3: m00, m01, m02, t0. Words 4 to 7: m10, m11, m12, t1
+1      words 0 to 3: m20, m21, m22, t2. Words 4 to 7 are reserved
+2      planes, scales and child-valid mask, below
+=====  =====================================================================
+
+Row ``r`` of the transform maps a world-space point ``p`` to object-space
+coordinate ``r`` as ``mr0 px + mr1 py + mr2 pz + tr``. The translation is
+relative to the root box corner, so object-space box coordinates start at
+zero.
+
+Beat 2 layout:
+
+============  ===========================================================
+bits          field
+============  ===========================================================
+48c+7:48c     child c, x low plane (c = 0 to 3)
+48c+15:48c+8  child c, x high plane
+48c+23:48c+16 child c, y low plane
+48c+31:48c+24 child c, y high plane
+48c+39:48c+32 child c, z low plane
+48c+47:48c+40 child c, z high plane
+199:192       scale exponent x, signed
+207:200       scale exponent y, signed
+215:208       scale exponent z, signed
+219:216       child-valid mask, bit c for child c
+255:220       reserved
+============  ===========================================================
+
+A plane byte ``q`` on axis ``a`` stands for the exact value ``q * 2^s_a``.
+Reserved bits are ignored.
+
+Arithmetic
+----------
+
+Common rules
+~~~~~~~~~~~~
+
+- Subnormal inputs are read as zero of the same sign.
+- A result is rounded as if the exponent range were unbounded. If the
+  rounded magnitude is below 2^-126 the result is a zero with the sign of the
+  exact value. If it is 2^128 or more, it overflows as IEEE 754 specifies for
+  the rounding direction (to infinity, or to the largest finite value when
+  the direction rounds toward zero).
+- Every NaN result is the quiet NaN 0x7FC00000.
+
+Dot product
+~~~~~~~~~~~
+
+A row computes ``a0 b0 + a1 b1 + a2 b2 + c`` exactly and rounds the exact sum
+once, to nearest with ties to even. Direction rows take ``a = (mr0, mr1,
+mr2)``, ``b = d`` and ``c = -0``. Origin rows take ``b = o`` and ``c = tr``.
+
+- Any NaN operand, an infinity times a zero, or infinite terms of opposite
+  signs give NaN. Otherwise an infinite term gives an infinity of its sign.
+- An exact zero sum is ``-0`` when every product and ``c`` is a zero of
+  negative sign, and ``+0`` otherwise. With ``c = -0`` a direction row keeps
+  the sign of a zero direction.
+
+Reciprocal
+~~~~~~~~~~
+
+``r = 1/d`` for each object-space direction component, correctly rounded to
+nearest even. ``1/±0 = ±inf`` (a subnormal ``d`` is zero), ``1/±inf = ±0``,
+and NaN gives NaN. For ``|d| > 2^126`` the result flushes to a zero of the
+sign of ``d``.
+
+Offset
+~~~~~~
+
+For each axis the unit forms the exact product ``-o r`` of the object-space
+origin and the reciprocal, and rounds it twice: toward minus infinity
+(``off_down``) and toward plus infinity (``off_up``). IEEE 754 rules apply
+for infinities and NaN.
+
+Plane distances
+~~~~~~~~~~~~~~~
+
+A plane of value ``p = q 2^s`` on an axis with reciprocal ``r`` is an entry
+plane when it is the low plane and ``r`` is positive, or the high plane and
+``r`` is negative (by sign bit). The other plane is the exit plane. The unit
+forms the exact value ``p r + off`` and rounds it once:
+
+- entry: ``off = off_down``, rounded toward minus infinity, then flushed
+  as above, then stepped one ulp down;
+- exit: ``off = off_up``, rounded toward plus infinity, then flushed, then
+  stepped one ulp up.
+
+The step moves to the next binary32 value in that direction among zero and
+the normal numbers: the step down from ``+0`` or ``-0`` gives ``-2^-126``,
+the step up gives ``+2^-126``. Steps from infinities stay there, and the step
+down from the largest finite value is exact. The step is the fix for the
+reciprocal's own rounding error, which can move a distance by about half an
+ulp. With it, the computed interval contains the exact interval of the
+transformed ray.
+
+Special axes take these slabs in place of the distances:
+
+============================  =============================================
+condition                     slab
+============================  =============================================
+``r`` infinite                whole line if ``low <= o <= high`` (exact
+                              values), empty otherwise
+``r`` zero                    whole line
+``r`` NaN                     whole line
+a NaN distance otherwise      ``-inf`` at an entry, ``+inf`` at an exit
+============================  =============================================
+
+The whole line is ``[-inf, +inf]``. An empty slab is ``[+inf, -inf]``. An
+origin component that is NaN compares false, so its slab is empty when ``r``
+is infinite.
+
+Box test and order
+~~~~~~~~~~~~~~~~~~
+
+For child ``c``::
+
+    t_near = max(entry_x, entry_y, entry_z, t_min)
+    t_far  = min(exit_x, exit_y, exit_z, t_max)
+    hit    = valid[c] and t_near <= t_far
+
+Comparisons are IEEE comparisons in which ``-0`` equals ``+0``. A NaN
+``t_min`` counts as ``-inf`` and a NaN ``t_max`` as ``+inf``. The child order
+lists the hit children by ascending ``t_near``, ties broken by the lower child
+index, followed by the children that missed in ascending index. Field ``k``
+of ``res_order`` (bits ``2k+1:2k``) is the index of the child in place
+``k``.
+
+The result carries the object-space origin, the three reciprocals, ``t_min``
+and ``t_max`` unchanged, the hit mask, the order and the tag.
+
+Slots and ordering
+------------------
+
+A ray takes a slot at intake. Slots are allocated from a circular tail
+pointer and freed at the head pointer when the result leaves, so the stash
+entry and the reorder entry of a ray share one slot number and results leave
+in arrival order. Intake stops only when 64 rays are in flight. Every later
+stage has its slot reserved, so nothing after issue ever stalls.
+
+Each slot holds in flops: its state, its cache index (6 bits) and its
+instance tag (10 bits).
+
+============  ==============================================================
+slot state    meaning
+============  ==============================================================
+free          not in use
+wait_fill     attached to a pending or stale-pending line
+wait_lock     its index holds another instance's locked line, or a stale line
+ready         attached to a complete line, not yet issued
+issued        in the arithmetic pipeline
+done          result written to the reorder buffer
+============  ==============================================================
+
+Instance cache
+--------------
+
+The cache is direct mapped with 64 lines. The index is ``ray_instance[5:0]``
+and the tag is ``ray_instance[15:6]``. Each line holds in flops a tag, a
+state, a beat mask and a reader count. The readers of a line are the slots
+attached to it that have not yet been issued. A line with readers, or one
+that is pending, is locked and is never replaced.
+
+==============  ===========================================================
+line state      meaning
+==============  ===========================================================
+invalid         holds nothing
+pending         requested; the beat mask shows the beats written so far
+valid           complete, with the record of its tag
+stale           invalidated while pending or while it had readers; still
+                takes its beats and serves its attached slots
+==============  ===========================================================
+
+Lookup
+~~~~~~
+
+One lookup is made per cycle, either for a new ray at intake or for a retry
+of a waiting slot. A retry has priority, and intake waits a cycle when it
+loses. For a ray with tag ``T`` at index ``i``:
+
+=========================================  ======================  ===========
+line ``i``                                 action                  slot
+=========================================  ======================  ===========
+valid, tag ``T``                           attach                  ready
+pending, tag ``T``                         attach                  wait_fill
+invalid                                    take line, request      wait_fill
+valid, other tag, no readers               replace, request        wait_fill
+valid, other tag, readers                  none                    wait_lock
+pending, other tag                         none                    wait_lock
+stale                                      none                    wait_lock
+=========================================  ======================  ===========
+
+Taking or replacing a line sets its tag to ``T``, its state to pending and
+its beat mask to zero, and marks the line as needing a request. Attaching
+increments the reader count.
+
+A ray counts as a hit when line ``i`` is valid with tag ``T`` at its intake
+lookup and as a miss otherwise. A retry is not counted again.
+
+A line is unlocked when it has no readers and is not pending. A slot in
+wait_lock becomes eligible for a retry when its line is unlocked. Each cycle
+the eligible slot nearest the head is retried. A stale line that becomes
+unlocked turns invalid in the same cycle.
+
+Requests and fills
+~~~~~~~~~~~~~~~~~~
+
+Lines that need a request are sent on the L1 request port one at a time, the
+lowest index first. The address is ``base + 96 * instance``, where
+``instance`` is ``{tag, index}``, and the request id is the index. A request
+is sent once per take or replace.
+
+Each response beat names its line by ``l1_rsp_id`` and its third of the record
+by ``l1_rsp_beat``. A beat for a line that is pending or stale-pending and
+whose mask bit is clear is written to record SRAM ``beat`` at address
+``id``, and the mask bit is set. Every other beat, including a beat number of
+3, is accepted and dropped. When the third beat of a line is written, every
+slot in wait_fill on it becomes ready. A pending line then becomes valid, and
+a stale line stays stale. Beats may arrive in any order and
+interleave between lines.
+
+Invalidate
+~~~~~~~~~~
+
+An invalidate takes effect in one core cycle. Every pending line becomes
+stale (still pending its beats). Every valid line with readers becomes
+stale (complete). Every other line becomes invalid. Rays looked up after that
+cycle see the new states. A stale line stays stale until it is complete and
+has no readers, and then turns invalid.
+
+A write of the record base takes effect for requests sent after the write.
+Lines that are valid or pending keep the record they have until an
+invalidate. Software that moves the record table writes the base and then
+invalidates.
+
+Issue
+~~~~~
+
+When the dot-product array can take a new ray, the issue scheduler starts the
+ready slot nearest the head. In one cycle it reads the slot's stash entry
+from ``u_stash_ray`` and ``u_stash_tag`` and its line from the three record
+SRAMs, and decrements the line's reader count. With one dot-product unit a
+ray is started at most every 6 cycles, and with two, every 3.
+
+Memory access priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM is single port. The pipeline's own access wins: the issue read
+over a stash write at intake or a record write by a fill, and the box test's
+result write over a reorder read for retirement. The losing access waits one
+cycle.
+
+Retirement
+~~~~~~~~~~
+
+When the slot at the head is done and the output register is free or leaving,
+the result is read from the reorder SRAMs and loaded into the output register
+a cycle later. When the box test finishes the slot at the head and the
+output register is free or leaving, the box test loads the output register
+directly, and the reorder SRAMs are written but not read for it. The slot is
+freed when ``res_valid`` and ``res_ready`` are both high.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (943 ps) clocks everything but the APB slave, which runs on ``pclk``
+(5 ns). The two clocks are asynchronous.
+
+Each reset is asserted asynchronously at its pin (``rst_n`` for the core,
+``presetn`` for APB, both active low) and passes a three-stage synchronizer
+on its own clock. The synchronizer's flops are cleared asynchronously by the
+pin. Its last stage resets the domain's flops synchronously, because the
+kit's scan flops have no asynchronous reset. The second stage also gates the
+handshake outputs of the domain (``ray_ready``, ``l1_rsp_ready``,
+``l1_req_valid`` and ``res_valid`` in the core, ``apb_pready`` in APB), so
+that no transfer completes from the first edge at which the pin is seen low
+until the first edge after the domain has left reset. A transfer completed
+before that edge is lost with the rest of the state.
+
+A core reset empties the stash, the reorder buffer, the slot states, the
+line states and tags, the request queue and the output register, and clears
+the record base, its valid flag and both counters. ``ray_ready`` stays low
+after a core reset until the record base has been written. The L1 port
+belongs to the core reset domain: a core reset also cancels the unit's
+outstanding requests at the L1, and no beat for a request made before the
+reset arrives after it. The bus pass-through flops have no reset.
+
+An APB reset alone returns the APB slave to idle and leaves rays flowing. An
+access in progress at an APB reset is abandoned. If its request had reached
+the core domain, the core completes it and the APB side ignores the
+acknowledge.
+
+Every APB access reaches the core domain through one four-phase request and
+acknowledge handshake with two-stage synchronizers each way. The address,
+write flag and write data cross as words held stable by the APB side while
+the request is up. The read data crosses as a word held by the core side
+while the acknowledge is up. The APB side's held words have no reset. While
+the core domain is in reset, the APB slave completes each access at once with
+PSLVERR and no effect. It learns this from a two-stage synchronized copy of
+the core domain's reset.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every pipeline register group with a valid bit is clock gated by it through
+``clock_gate`` (an ICG cell). The bus flops are not gated. In shift mode
+``scan_en`` enables every gate through its test pin, and every flop except
+the synchronizer stages is a mux-D scan flop. Chains 0 to 15 hold the
+``clk`` flops, balanced to within one flop, and chain 16 holds the ``pclk``
+flops.
