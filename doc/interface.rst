@@ -1,11 +1,12 @@
 Solleret-ITU interface
 ======================
 
-Every port is registered inside the block. Valid and ready handshakes follow
-the usual rule: a transfer completes at a rising edge of ``clk`` at which
-valid and ready are both high. A valid, once high, stays high with its data
-stable until the transfer completes. Ready may rise and fall at any time.
-Minimum delays are 0.
+The unit takes rays on its west edge and returns one result for each ray on
+its east edge, in the order in which the rays were accepted. Instance records
+are fetched from the L1 on the south edge. Software sets the record base,
+invalidates the instance cache and reads the hit and miss counters over APB
+on the north edge. The SM's L1 return bus passes through the unit from south
+to north. Every port is registered inside the block.
 
 Ports
 -----
@@ -58,8 +59,319 @@ scan_in                in    17     north  scan chain inputs
 scan_out               out   17     north  scan chain outputs
 =====================  ====  =====  =====  ==========================================
 
+The registers are given in the Solleret-ITU register map. The arithmetic that
+produces each result field is given in the specification (Arithmetic, Box
+test and order) and is bit-exact against the reference model.
+
+Handshakes
+----------
+
+The ray, result, L1 request and L1 response ports use valid and ready. A
+transfer completes at a rising edge of ``clk`` at which valid and ready are
+both high. A valid, once high, stays high with its data stable until the
+transfer completes. The unit keeps this rule on ``res_valid`` and
+``l1_req_valid`` except at a core reset (see Reset), and the environment must
+keep it on ``ray_valid`` and ``l1_rsp_valid``. Ready may rise and fall in any
+cycle, and the unit's ready outputs never wait for valid. The data of a port
+has no meaning while its valid is low.
+
+Ray port
+--------
+
+An accepted ray enters the input registers, which hold two rays. At its
+cache lookup it takes the next slot in acceptance order, and it keeps the
+slot until its result has been taken. Slot numbers are not visible at the
+ports. The unit holds at most 66 rays, 64 in slots and two in the input
+registers, counted from the accepting edge of each ray to the edge at which
+its result is taken. With ``res_ready`` held low it therefore accepts exactly
+66 rays and then holds ``ray_ready`` low until a result is taken.
+
+``ray_ready`` is low in these cases:
+
+- while the core domain is in reset (see Reset);
+- after a core reset, until RECORD_BASE has been written;
+- while both input registers are full. This lasts while all 64 slots are
+  taken, and for a single cycle when a second ray arrives while the first
+  waits for the lookup port or the stash (see Requests that meet).
+
+Every field value is accepted. The tag is not interpreted and may repeat.
+Special floating-point values follow the specification's arithmetic.
+
+Result port
+-----------
+
+Every accepted ray gives exactly one result. Results leave in acceptance
+order, whether the rays hit or missed the cache and in whatever order the L1
+returns its beats. ``res_tmin`` and ``res_tmax`` are bit-identical to the
+ray's ``ray_tmin`` and ``ray_tmax``, subnormals and NaN payloads included, and
+``res_tag`` is its ``ray_tag``. Field ``k`` of ``res_order`` (bits
+``2k+1:2k``) is the index of the child in place ``k``.
+
+``res_ready`` may be held low for any time. The unit then fills its slots and
+lowers ``ray_ready``, and nothing is lost. ``res_valid`` may be low between
+two results even when both are finished, because a retirement read waits a
+cycle when the box test writes the reorder SRAMs in the same cycle.
+
+L1 request port
+---------------
+
+A request is made for a line when a ray takes or replaces it at its lookup.
+A ray that finds its own instance's line pending attaches to it and makes no
+request.
+
+============  ===============================================================
+field         value
+============  ===============================================================
+l1_req_addr   ``{RECORD_BASE, 8'h00} + 96 * ray_instance``, modulo 2^40, with
+              RECORD_BASE as it stands in the cycle in which the request is
+              first presented. The address is a multiple of 32.
+l1_req_id     ``ray_instance[5:0]``, the cache index of the line
+============  ===============================================================
+
+When several lines need a request, the lowest index is presented first
+whenever the port is free. A presented request stays on the port until it is
+taken, even if a line with a lower index needs a request meanwhile. Each
+take or replace gives one request.
+
+At most one request per id is outstanding. A request for an id is presented
+only after the three beats of the previous request for that id have been
+taken, so at most 64 requests are outstanding. No request is made while no
+ray is held. ``l1_req_ready`` may be low for any time, and rays wait for
+their lines.
+
+L1 response port
+----------------
+
+For each request it takes, the L1 returns exactly three beats, one each with
+``l1_rsp_beat`` 0, 1 and 2, with ``l1_rsp_id`` equal to the request's id.
+Beat ``b`` carries the 32 bytes at ``l1_req_addr + 32 b``, byte ``j`` in
+``l1_rsp_data`` bits ``8j+7:8j``. Beats can follow from the cycle after the
+request is taken, in any order, and may interleave with beats of other
+lines.
+
+A taken beat whose line is pending (or stale and still pending) and whose beat
+has not yet been received is written to the line. Every other beat is taken
+and dropped without effect. This covers a beat for an invalid or complete
+line, a repeated beat and a beat number of 3. When the third beat of a line
+has been written, the rays waiting for it become ready for issue.
+
+Outside reset, ``l1_rsp_ready`` is high except for single cycles in which a
+taken beat's record write waits for an issue read. It is never low in two
+consecutive cycles outside reset and is low at most once in any 6 /
+DOT_UNITS cycles. It does not depend on the id or beat number of the beat
+offered.
+
+Bus pass-through
+----------------
+
+``bus_out`` carries ``bus_in`` two ``clk`` cycles later: the value sampled at
+edge ``n`` appears on ``bus_out`` after edge ``n + 2``, bit for bit. The bus
+has no qualifier, no reset and no clock gating, and neither reset affects it.
+``bus_out`` is unknown for the first two cycles of ``clk``. In shift mode the
+bus flops are part of the scan chains, so ``bus_out`` then carries chain
+data.
+
+APB port
+--------
+
+The APB slave follows the APB protocol with PREADY and PSLVERR (APB3) on
+``pclk``. An access starts with a setup cycle (``apb_psel`` high,
+``apb_penable`` low) and completes at the first ``pclk`` edge with
+``apb_psel``, ``apb_penable`` and ``apb_pready`` all high. Accesses are
+performed in order, one at a time.
+
+Every register lives in the core domain, so an access waits with
+``apb_pready`` low while its request crosses into the core domain and the
+acknowledge crosses back. The number of wait states depends on the phase of
+the two clocks and can be larger when the previous access's handshake has not
+yet returned to idle. It is not fixed, and the master must accept any
+number. ``clk`` must run for an access to complete, except while the core
+domain is in reset.
+
+An access takes effect in the core domain in a single core cycle, which
+lies after the setup cycle of the access and before its completion.
+``apb_prdata`` holds the read value in the completing cycle of a read and is
+0 in the completing cycle of a read that ends with an error.
+``apb_pslverr`` is meaningful only in the completing cycle. The cases that end
+with an error, and the effect of each register, are given in the register
+map.
+
+While the APB side sees the core domain in reset, it completes every access
+with at most one wait state, with ``apb_pslverr`` high and no effect.
+
+Scan ports
+----------
+
+``scan_en`` is low in functional mode, and ``scan_in`` is then ignored.
+``scan_out`` follows the last flop of each chain in functional mode and has
+no meaning there. Chains 0 to 15 are clocked by ``clk`` and chain 16 by
+``pclk``. The integration notes give the scan modes.
+
+Throughput and latency
+----------------------
+
+The issue scheduler starts one ray every 6 / DOT_UNITS cycles, and this is
+the sustained rate of the unit. With ``ray_valid`` and ``res_ready`` held
+high, RECORD_BASE written and all rays hitting the cache, the unit accepts
+and returns one ray every 6 cycles on average with one dot-product unit
+(176.7 million rays per second at 943 ps) and one every 3 cycles with two.
+Intake alone can take a ray in most cycles, so a burst of up to 66
+rays is accepted faster than it is served. Misses lower the sustained rate
+only when the L1 is slow enough that all 64 slots fill.
+
+The hit latency is counted from the accepting edge, as edge 0, to the first
+edge at which ``res_valid`` is high. For a ray that hits the cache and is
+accepted while no other ray is held, it is at most 38 cycles and the same for
+every such ray. A ray that misses becomes ready for issue in the cycle
+after its line's third beat is written. From then on it is served like a
+hit, behind any older rays.
+
+Reset
+-----
+
+Each domain is reset by its own pin and leaves reset through a three-stage
+synchronizer on its own clock. In this section, edge R is the first ``clk``
+edge at which ``rst_n`` is high, and edge P the first ``pclk`` edge at which
+``presetn`` is high. When the pin rises close to that edge, the synchronizer
+can take it one edge later, and the edges named below move by one. The
+domain leaves reset at edge R + 2 (P + 2), and the first transfer can
+complete at edge R + 3 (P + 3).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``ray_ready``, ``res_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` are
+forced low as soon as ``rst_n`` is low, without waiting for a clock edge, and
+they are not unknown from then on. No transfer completes on these ports at
+any edge from the first edge at which ``rst_n`` is low to edge R + 2. A
+transfer completed at an earlier edge is lost with the rest of the state.
+
+The reset loses all rays held by the unit, including one on the result port,
+which is withdrawn without a transfer. A request on the L1 request port is
+withdrawn the same way. The cache lines, the record base, BASE_VALID and both
+counters are cleared. After the reset:
+
+- ``ray_ready`` stays low until RECORD_BASE has been written. A ray held on
+  the port across the reset is accepted only after that write.
+- The L1 must have cancelled the unit's outstanding requests. No beat for a
+  request made before the reset may arrive after it. A beat that arrives
+  anyway for a line that is not pending is dropped, but one that arrives
+  after its id has been requested again would fill the line with the wrong
+  record.
+- ``l1_rsp_ready`` is high again by edge R + 4.
+- The bus pass-through is unaffected.
+- The APB side learns of the reset through its own two-stage synchronizer.
+  An access that the APB side handles while it sees the core domain in reset
+  completes with PSLVERR and no effect. Because the APB side learns of the end
+  of the reset up to three ``pclk`` cycles after edge R + 2, an access that
+  starts shortly after ``rst_n`` rises can still end with PSLVERR.
+  Software repeats an access that ends with PSLVERR.
+- An APB access in progress when ``rst_n`` falls completes with PSLVERR and
+  no effect, or normally if the core performed it before the reset, in which
+  case its effect is lost with the registers. No access in progress takes
+  effect after the reset, however short the reset.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_pready`` is forced low as soon as ``presetn`` is low and stays low up
+to edge P + 2, so no access completes in that time. ``apb_pslverr`` is low
+from the first ``pclk`` edge with ``presetn`` low. An access in progress is
+abandoned, and a write in it may or may not take effect in the core domain.
+Software repeats a write that an APB reset abandoned.
+
+Rays keep flowing. The record base, BASE_VALID, the counters and the cache
+are kept. The first access after the APB reset completes normally, but it can
+take more wait states while the handshake of the abandoned access returns to
+idle.
+
+Requests that meet
+------------------
+
+Each SRAM is single-port, and the cache has one lookup port. Where two
+requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - Two rays on one instance, the second looked up while the line is
+       pending
+     - One request. The second ray attaches to the pending line, both are
+       served from the one fill, and both count as misses. A ray looked up
+       after the third beat has been written hits.
+   * - A ray whose index holds another instance's locked line (pending, or
+       complete with rays not yet issued)
+     - The ray waits and counts once, as a miss. When the line is complete
+       and has no rays left to issue, the ray is retried, replaces the line
+       and makes one request.
+   * - A ray on the locked line's own instance while another ray waits for
+       that index
+     - The ray hits (or attaches to the pending line) and proceeds. The
+       waiting ray waits longer, but at most 63 more rays take slots after
+       it, because it holds its slot and results retire in order. The line
+       is then released and the waiting ray is served.
+   * - Several rays waiting for one index when it is released
+     - The ray accepted first is retried first. A later waiting ray on the
+       same instance then attaches without a further request. One on a third
+       instance waits for the next release.
+   * - A retry and a new ray's lookup in one cycle
+     - The retry wins. The new ray waits a cycle in the input registers.
+   * - A stash write at intake and an issue read in one cycle
+     - The issue read wins. The new ray's lookup and stash write wait a
+       cycle.
+   * - A fill write and an issue read on a record SRAM in one cycle
+     - The issue read wins. The fill waits a cycle, with ``l1_rsp_ready``
+       low for one cycle.
+   * - A box-test result write and a retirement read on the reorder SRAMs
+       in one cycle
+     - The write wins. The retirement read waits a cycle.
+   * - Several lines needing a request
+     - The lowest index is presented first whenever the port is free. Each
+       take or replace gives one request.
+   * - Beats of several lines, and requests and beats of different lines
+     - Order is free. Each beat is written to the line it names.
+   * - A beat for a line that is not pending, a beat already received, or
+       beat number 3
+     - Taken and dropped, without effect.
+   * - An invalidate while lines are pending or have rays not yet issued
+     - Those lines turn stale. Their rays are served from the line's
+       fill. A
+       stale pending line still takes its beats and still presents its
+       request if it has not been presented. A ray looked up at a stale
+       line's index waits until the line is complete and has no rays left,
+       and then makes a fresh request, as a miss, even for the same instance.
+       Rays accepted before the invalidate access completes may be served
+       from either record. Rays accepted after it are served from a fill
+       requested after the invalidate.
+   * - An invalidate while lines are already stale
+     - Stale lines stay stale and keep serving their rays. Other lines
+       change as for the first invalidate.
+   * - An invalidate while a ray waits for a locked index
+     - The ray is retried after the invalidate and is served from a fresh
+       fill.
+   * - A RECORD_BASE write while lines are valid or pending
+     - Those lines keep their old record until an invalidate. A request
+       first presented after the write uses the new base, and a request
+       already presented keeps its address. Until an invalidate completes
+       after the base write, rays may be served from either base.
+   * - An APB write to a counter and an increment of that counter in one
+       core cycle
+     - The write wins, and the increment is lost.
+   * - An APB read of a counter during traffic
+     - The count at the core cycle in which the read is performed. The two
+       counters are read by two accesses, so the pair is not a snapshot.
+   * - A RECORD_BASE write while rays wait on the ray port
+     - ``ray_ready`` rises after the write has taken effect in the core
+       domain, before the access completes or after.
+
+Port timing
+-----------
+
 Port timing at the block's pins counts from the mean clock arrival at the
-registers.
+registers. Minimum delays are 0.
 
 ==========================  ===========  =======================
 interface                   clock        input and output delay

@@ -4,7 +4,8 @@ Solleret-ITU register map
 The registers are reached over APB on ``pclk``. Addresses are byte offsets in
 the 4 KiB window of ``apb_paddr``. Every register is 32 bits wide. The
 registers live in the core clock domain, so each access takes several
-``pclk`` cycles to complete (``apb_pready`` low in the meantime).
+``pclk`` cycles to complete (``apb_pready`` low in the meantime). The
+interface document gives the wait states and the behaviour at each reset.
 
 ========  ==============  ======  ==========  ================================================
 offset    name            access  reset       function
@@ -18,8 +19,37 @@ offset    name            access  reset       function
 0x010     STATUS          RO      0x00000000  bit 0: BASE_VALID. Bits 31:1 read 0.
 ========  ==============  ======  ==========  ================================================
 
+The reset column gives the value after a core reset. An APB reset alone
+changes no register.
+
+Record base
+-----------
+
 The record of instance ``n`` is at ``{RECORD_BASE, 8'h00} + 96 * n``, a 40-bit
-byte address that wraps modulo 2^40.
+byte address that wraps modulo 2^40. A read returns the last value written.
+A write of any value, 0 included, sets BASE_VALID, which only a core reset
+clears. ``ray_ready`` stays low while BASE_VALID is 0, so software writes
+RECORD_BASE after every core reset before rays can be accepted.
+
+A base write changes the address of requests made after it, and lines that
+are already valid or pending keep their record. Software that moves the
+record table writes RECORD_BASE and then INVALIDATE.
+
+Invalidate
+----------
+
+A write with bit 0 set turns each line that is pending, or valid with rays
+still to read it, into a stale line, and any other valid line into an
+invalid one. A line that is already stale stays stale. The invalidate applies to rays accepted after the access completes. A write with bit 0
+clear has no effect, and bits 31:1 are ignored.
+
+Counters
+--------
+
+Every accepted ray adds one to exactly one of HIT_COUNT and MISS_COUNT, at its
+lookup at intake. It is a hit when its line is valid with its own instance at
+that lookup, and a miss otherwise. A ray that waits for a locked line and is
+retried is not counted again.
 
 A write to HIT_COUNT or MISS_COUNT loads the written value. When a write and
 an increment of the same counter fall in one core cycle, the write wins and
@@ -34,7 +64,8 @@ Errors
 - an address that is not one of the offsets above, including an address
   that is not a multiple of 4;
 - a write to STATUS;
-- any access while the core domain is in reset. The access has no effect and
-  reads return 0.
+- any access while the APB side sees the core domain in reset. The APB side
+  sees the end of a core reset up to three ``pclk`` cycles late.
 
-An access with an error has no effect. Writes to unused bits are ignored.
+An access with an error has no effect, and a read with an error returns 0.
+Writes to unused bits are ignored.

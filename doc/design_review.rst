@@ -1,0 +1,169 @@
+Solleret-ITU design review
+==========================
+
+The architecture plan was reviewed independently before design work began.
+Concrete cases were worked through it and its budgets recomputed, and each
+finding was shown with a failing case. The plan was fixed as below before the
+specification was written. The status column says whether the covering test
+or run exists. Planned means that it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 6 26 24 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - The box test with a round-to-nearest reciprocal misses boxes that the
+       exact ray hits. With o = 0 and d = (0x3FE771D0, 0x3FE88A9E, 1.0), a
+       child over x 211 to 255 and y 0 to 212 is hit exactly (entry
+       116.69316253, exit 116.69316275), but 211 r_x rounded down is
+       116.69316864 and 212 r_y rounded up is 116.69316101. A second case
+       with an offset origin misses near t = 1.878.
+     - high
+     - After the directed rounding, every entry distance steps one ulp down
+       and every exit distance one ulp up, in the model and in the RTL.
+     - Containment self-test of the reference model against exact rational
+       arithmetic over random slabs. Both cases as directed vectors in the
+       ``special`` set, run by the ``special`` bench run.
+     - planned
+   * - 2
+     - A reciprocal that flushes to zero (``|d| > 2^126``) collapses the slab
+       to [0, 0]. With o_x = -2^127, d_x = 2^127 and t_min = 0.5 the exact
+       ray hits near t = 1, and the test misses.
+     - high
+     - An axis whose reciprocal is zero takes the whole line.
+     - Directed vector in the ``special`` set and the ``special`` bench run.
+       Containment self-test of the model.
+     - planned
+   * - 3
+     - A zero direction component makes the slab always pass. With d' = (+0,
+       +0, 1), o' = (200, 0.5, -1) and a child from 0 to 8 on each axis,
+       0 times infinity minus infinity gives NaN, which reads as the whole
+       line, so the child is reported hit 192 units away from the ray.
+     - high
+     - An axis with an infinite reciprocal compares the origin with the
+       planes. The slab is the whole line if low <= o <= high and empty
+       otherwise.
+     - Directed vectors inside, outside and on a plane, with both signs of
+       zero, in the ``special`` set and the ``special`` bench run.
+     - planned
+   * - 4
+     - An invalidate in mid-traffic gives stale or torn records. Ray A
+       misses on index 7, software writes a new base and invalidates, and ray
+       B on instance 7 finds line 7 pending and takes the old record. Rays
+       still to read valid line 7 can see beats 0 and 1 of a new fill with
+       the old beat 2. With three line states an invalidate can also strand
+       parked rays.
+     - high
+     - A fourth line state, stale. An invalidate turns pending lines and
+       valid lines with rays still to read them stale. A stale line takes
+       its beats and serves its own rays, and later lookups wait for it and
+       then request afresh.
+     - Protocol model of miss, fill, invalidate and replay (``make model``).
+       The ``invalidate`` bench run, with base writes and invalidates over
+       pending and locked lines.
+     - planned
+   * - 5
+     - Beats from before a core reset fill a new request. Ray A on index 5 is
+       requested, a core reset clears the line states, ray B on another
+       instance at index 5 requests id 5, and A's beats complete B's line
+       with the wrong record.
+     - high
+     - The L1 port belongs to the core reset domain, so a core reset also
+       cancels the unit's outstanding requests at the L1 (integration notes,
+       L1 port). The unit drops beats for lines that are not pending. A
+       generation bit was not taken, because it needs state that survives a
+       core reset, and the four-state reset check forbids that. An L1 that
+       breaks the rule is not detected by the unit.
+     - The ``core_reset`` bench run, with an L1 model that drops its queue at
+       the reset. The ``stale_beat`` bench run: beats for lines that are not
+       pending, beats already received and beat number 3 are taken and
+       dropped.
+     - planned
+   * - 6
+     - A registered handshake port takes a transfer on the edge at which its
+       logic resets. ``rst_n`` falls 100 ps after an edge while
+       ``ray_valid`` is high, ``ray_ready`` is still high at the next edge,
+       and the ray is taken as the input register is cleared. The same holds
+       for ``l1_rsp_ready``, ``res_valid`` and ``apb_pready``.
+     - high
+     - Three-stage reset synchronizers cleared by the pin. The handshake
+       outputs are gated by the second stage as well as the third, so no
+       transfer completes from the first edge with the pin low until the
+       domain has left reset.
+     - The ``core_reset`` and ``apb_reset`` bench runs, each reset alone in
+       mid-traffic, with assertions that no handshake completes while its
+       domain is in reset and an access in the first cycle after each reset.
+     - planned
+   * - 7
+     - A core reset alone clears the record base and reopens the ray port at
+       once. For about 20 cycles rays are fetched from base 0, and the wrong
+       lines stay valid after the base is restored.
+     - medium
+     - BASE_VALID, cleared by a core reset. ``ray_ready`` stays low until
+       RECORD_BASE has been written.
+     - The ``core_reset`` bench run: rays offered after the reset are held
+       until the base write and then served from the right records.
+     - planned
+   * - 8
+     - Stages that end on a bare SRAM output are shorter than half the
+       period. The SRAM read data at SS with a 10% derate arrives 240 ps
+       after the clock, so the reorder read to the output register takes
+       about 270 to 300 ps and the record read to operand capture about
+       270 ps, both under 471.5 ps.
+     - high
+     - No stage ends on a bare SRAM output. The capture stage also unpacks
+       the operands and selects the first row's. The box test loads the
+       output register directly when its slot is at the head, so the reorder
+       read shares a stage that also holds logic.
+     - Stage-delay report on the placed and routed design, each stage
+       between 471.5 and 943 ps at SS. Paths through the SRAMs rest on the
+       kit's typical-only SRAM model and are estimates.
+     - planned
+   * - 9
+     - Balancing all scan chains to within one flop ties the ``clk`` chains
+       to the ``pclk`` domain of about 85 flops, which needs about 100
+       chains and 200 scan ports.
+     - medium
+     - Sixteen ``clk`` chains balanced among themselves and one ``pclk``
+       chain, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
+     - Scan shift simulation through each chain. The CI floorplan and scan
+       check of chain count and lengths.
+     - planned
+   * - 10
+     - The record SRAM row and the bus band do not fit as sketched. Three
+       record SRAMs with their channels need 133.75 um and cannot sit west of
+       centre in a 199 um core, and the band's free strip at the north edge
+       is only 22 um.
+     - medium
+     - Two record SRAMs west of the band and one east of it. The band is
+       about 25 um wide, clear of macros and pin channels at both edges, with
+       pins alternating on M5 and M7. Macros touch the core edge or keep
+       14 um from it.
+     - Floorplan run and its picture. The CI floorplan check of pin sides,
+       keep-outs and macro orientation.
+     - planned
+   * - 11
+     - The latency budget was optimistic. The plan's sum was 28 cycles, not
+       27, and with the depths expected at SS (dot product 6, reciprocal 8,
+       offset 3, plane unit 4) it is about 34 of the 38 allowed.
+     - medium
+     - The budget is restated at 34 cycles. The dot product and the
+       reciprocal are designed first and their depths fixed before the rest,
+       and the retirement bypass saves a cycle.
+     - The ``hit_latency`` bench run (at most 38 cycles). Placed timing at SS
+       within 5% of the period before the pipeline depths are frozen.
+     - planned
+
+The review also worked through these cases without finding a fault: macro
+area (7,956 um2) and core size, port budgets after uncertainty and setup,
+the bus's two stages across the die, pins per edge, single-port SRAM access
+counts at one and two dot-product units, the slot and pointer scheme,
+retirement under back-pressure, out-of-order beats, starvation bounded by the
+64 slots, t_min above t_max, invalid children, an APB reset alone in
+mid-handshake, and the IR drop near the SRAMs.
