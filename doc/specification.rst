@@ -279,13 +279,16 @@ Invalidate
 
 An invalidate takes effect in one core cycle. Every pending line becomes
 stale (still pending its beats). Every valid line with readers becomes
-stale (complete). Every other line becomes invalid. Rays looked up after that
+stale (complete). A stale line stays stale. Every other line becomes
+invalid. Rays looked up after that
 cycle see the new states. A stale line stays stale until it is complete and
 has no readers, and then turns invalid.
 
-A write of the record base takes effect for requests sent after the write.
+A write of the record base takes effect for requests first presented on
+the L1 port after the write. A request already presented keeps its address.
 Lines that are valid or pending keep the record they have until an
-invalidate. Software that moves the record table writes the base and then
+invalidate. A pending line that turns stale before its request is presented
+still presents it. Software that moves the record table writes the base and then
 invalidates.
 
 Issue
