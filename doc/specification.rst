@@ -126,7 +126,16 @@ Offset
 For each axis the unit forms the exact product ``-o r`` of the object-space
 origin and the reciprocal, and rounds it twice: toward minus infinity
 (``off_down``) and toward plus infinity (``off_up``). IEEE 754 rules apply
-for infinities and NaN.
+for infinities and NaN, and an exact zero product takes the exclusive-or of
+the operand signs.
+
+A nonzero product whose rounded magnitude is below 2^-126 flushes in its
+rounding direction, not toward zero: ``off_down`` becomes ``-2^-126`` when the
+product is negative and ``+0`` when it is positive, and ``off_up`` becomes
+``+2^-126`` when it is positive and ``-0`` when it is negative. A flush
+toward zero would move an offset by up to 2^-126 in the unsafe direction,
+which the one-ulp step below does not cover for distances near 2^-126 (the
+``offset flush near 2^-126`` case of the special set).
 
 Plane distances
 ~~~~~~~~~~~~~~~
@@ -143,11 +152,19 @@ forms the exact value ``p r + off`` and rounds it once:
 
 The step moves to the next binary32 value in that direction among zero and
 the normal numbers: the step down from ``+0`` or ``-0`` gives ``-2^-126``,
-the step up gives ``+2^-126``. Steps from infinities stay there, and the step
-down from the largest finite value is exact. The step is the fix for the
-reciprocal's own rounding error, which can move a distance by about half an
-ulp. With it, the computed interval contains the exact interval of the
-transformed ray.
+the step up gives ``+2^-126``, the step down from ``+2^-126`` gives ``+0``
+and the step up from ``-2^-126`` gives ``-0``. Steps from infinities stay
+there, the step up from the largest finite value gives ``+inf`` and the step
+down from its negative gives ``-inf``. An exact zero sum ``p r + off`` takes
+the IEEE sign for its rounding direction. Plane values are exact even where
+``q 2^s`` lies outside the binary32 range.
+
+The step is the fix for the reciprocal's own rounding error, which can move a
+distance by about half an ulp. With it, the computed interval of every axis
+and child contains the exact interval of the object-space ray that the unit
+computed, that is the rounded origin and direction rows with the exact
+reciprocal. Containment against the exact world-space transform is not
+claimed, because the rounding of the origin rows moves every distance.
 
 Special axes take these slabs in place of the distances:
 
@@ -162,8 +179,10 @@ a NaN distance otherwise      ``-inf`` at an entry, ``+inf`` at an exit
 ============================  =============================================
 
 The whole line is ``[-inf, +inf]``. An empty slab is ``[+inf, -inf]``. An
-origin component that is NaN compares false, so its slab is empty when ``r``
-is infinite.
+origin component that is NaN or infinite makes the slab empty when ``r`` is
+infinite. An infinite origin on an axis with a finite nonzero ``r`` gives
+two infinite distances of one sign, so a child can be reported hit at
+``t = +inf`` when ``t_max`` is ``+inf``.
 
 Box test and order
 ~~~~~~~~~~~~~~~~~~
@@ -175,7 +194,10 @@ For child ``c``::
     hit    = valid[c] and t_near <= t_far
 
 Comparisons are IEEE comparisons in which ``-0`` equals ``+0``. A NaN
-``t_min`` counts as ``-inf`` and a NaN ``t_max`` as ``+inf``. The child order
+``t_min`` counts as ``-inf`` and a NaN ``t_max`` as ``+inf``, and subnormal
+values of either read as zero. The result carries ``t_min`` and ``t_max`` as
+received, NaN payloads and subnormals included. Reserved record bits (beat 1
+words 4 to 7 and beat 2 bits 255:220) are ignored. The child order
 lists the hit children by ascending ``t_near``, ties broken by the lower child
 index, followed by the children that missed in ascending index. Field ``k``
 of ``res_order`` (bits ``2k+1:2k``) is the index of the child in place
