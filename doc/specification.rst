@@ -291,15 +291,18 @@ Each response beat names its line by ``l1_rsp_id`` and its third of the record
 by ``l1_rsp_beat``. A beat for a line that is pending or stale-pending and
 whose mask bit is clear is written to record SRAM ``beat`` at address
 ``id``, and the mask bit is set. Every other beat, including a beat number of
-3, is accepted and dropped. When the third beat of a line is written, every
-slot in wait_fill on it becomes ready. A pending line then becomes valid, and
-a stale line stays stale. Beats may arrive in any order and
+3, is accepted and dropped. A slot in wait_fill becomes ready at the end of
+any cycle in which its line's beat mask is full, including a slot attached in
+the cycle of the last beat. A pending line whose mask becomes full becomes
+valid, and a stale line stays stale. Beats may arrive in any order and
 interleave between lines.
 
 Invalidate
 ~~~~~~~~~~
 
-An invalidate takes effect in one core cycle. Every pending line becomes
+An invalidate takes effect in one core cycle, on the line states as updated
+by that cycle's lookup, fill and issue, so a ray looked up in that cycle
+counts as looked up before the invalidate. Every pending line becomes
 stale (still pending its beats). Every valid line with readers becomes
 stale (complete). A stale line stays stale. Every other line becomes
 invalid. Rays looked up after that
@@ -333,12 +336,26 @@ cycle.
 Retirement
 ~~~~~~~~~~
 
-When the slot at the head is done and the output register is free or leaving,
-the result is read from the reorder SRAMs and loaded into the output register
-a cycle later. When the box test finishes the slot at the head and the
-output register is free or leaving, the box test loads the output register
-directly, and the reorder SRAMs are written but not read for it. The slot is
-freed when ``res_valid`` and ``res_ready`` are both high.
+Retirement keeps a load pointer, the next slot to enter the output
+register, besides the head pointer that frees slots. When the box test
+finishes the slot at the load pointer, the output register is free or
+leaving and no reorder read is in flight, the box test loads the output
+register directly, and the reorder SRAMs are written but not read for it.
+Otherwise a slot at the load pointer that is done is read from the reorder
+SRAMs when the output register is free or leaving, no reorder read is in
+flight and the box test writes nothing in that cycle, and it enters the
+output register a cycle later. Both advance the load pointer. The slot is
+freed, and the head advances, when ``res_valid`` and ``res_ready`` are both
+high.
+
+Protocol rules
+~~~~~~~~~~~~~~
+
+The rules above were completed by a model check of the miss, fill,
+invalidate, replay and retirement protocol before the instance cache was
+written. The completed rules, the models and the cases that failed as first
+written are in the Protocol check section (``protocol_check.rst``), and the
+RTL follows them.
 
 Clocks, resets and crossings
 ----------------------------

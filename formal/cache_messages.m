@@ -1,0 +1,435 @@
+-- instance cache against the L1 and software, one message per rule
+
+const
+  SLOT_COUNT: 3;
+  LINE_COUNT: 2;
+  TAG_COUNT: 2;
+  VERSION_COUNT: 2;
+  BEAT_COUNT: 3;
+
+type
+  slot_id: 0..SLOT_COUNT-1;
+  slot_count: 0..SLOT_COUNT;
+  line_id: 0..LINE_COUNT-1;
+  tag_id: scalarset(TAG_COUNT);
+  version_id: scalarset(VERSION_COUNT);
+  beat_id: 0..BEAT_COUNT-1;
+  beat_mask: array [beat_id] of boolean;
+
+  slot_state: enum { free, wait_fill, wait_lock, ready, done };
+  line_state: enum { invalid, pending, valid, stale };
+
+  -- version is left undefined when the ray may read either table
+  slot_entry: record
+    state: slot_state;
+    line: line_id;
+    tag: tag_id;
+    version: version_id;
+  end;
+
+  line_entry: record
+    state: line_state;
+    tag: tag_id;
+    mask: beat_mask;
+    readers: slot_count;
+    need_request: boolean;
+  end;
+
+  stored_beat: record
+    tag: tag_id;
+    version: version_id;
+  end;
+
+  l1_request: record
+    busy: boolean;
+    tag: tag_id;
+    version: version_id;
+    sent: beat_mask;
+  end;
+
+var
+  slots: array [slot_id] of slot_entry;
+  head: slot_id;
+  in_flight: slot_count;
+  lines: array [line_id] of line_entry;
+  records: array [line_id] of array [beat_id] of stored_beat;
+  l1: array [line_id] of l1_request;
+  base: version_id;
+  base_valid: boolean;
+  settled: boolean;
+
+function complete(mask: beat_mask): boolean;
+begin
+  return forall b: beat_id do mask[b] end;
+end;
+
+function incomplete_fill(l: line_id): boolean;
+begin
+  return lines[l].state = pending | (lines[l].state = stale & !complete(lines[l].mask));
+end;
+
+function locked(l: line_id): boolean;
+begin
+  return lines[l].readers > 0 | incomplete_fill(l);
+end;
+
+function attached(s: slot_id; l: line_id): boolean;
+begin
+  return (slots[s].state = wait_fill | slots[s].state = ready) & slots[s].line = l;
+end;
+
+function reader_count(l: line_id): slot_count;
+var count: slot_count;
+begin
+  count := 0;
+  for s: slot_id do
+    if attached(s, l) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure clear_slot(s: slot_id);
+begin
+  slots[s].state := free;
+  undefine slots[s].line;
+  undefine slots[s].tag;
+  undefine slots[s].version;
+end;
+
+-- the record SRAM keeps its data in the design, but nothing may read an
+-- invalid line, so its contents are dropped from the state here
+procedure clear_line(l: line_id);
+begin
+  lines[l].state := invalid;
+  undefine lines[l].tag;
+  undefine lines[l].mask;
+  lines[l].readers := 0;
+  lines[l].need_request := false;
+  undefine records[l];
+end;
+
+procedure clear_l1(l: line_id);
+begin
+  l1[l].busy := false;
+  undefine l1[l].tag;
+  undefine l1[l].version;
+  undefine l1[l].sent;
+end;
+
+procedure release_stale(l: line_id);
+begin
+  if lines[l].state = stale & !locked(l) then
+    clear_line(l);
+  end;
+end;
+
+procedure take_line(s: slot_id);
+var l: line_id;
+begin
+  l := slots[s].line;
+  lines[l].state := pending;
+  lines[l].tag := slots[s].tag;
+  for b: beat_id do
+    lines[l].mask[b] := false;
+  end;
+  lines[l].readers := 1;
+  lines[l].need_request := true;
+  undefine records[l];
+  slots[s].state := wait_fill;
+end;
+
+procedure lookup(s: slot_id);
+var l: line_id;
+var t: tag_id;
+begin
+  l := slots[s].line;
+  t := slots[s].tag;
+  if lines[l].state = valid & lines[l].tag = t then
+    lines[l].readers := lines[l].readers + 1;
+    slots[s].state := ready;
+  elsif lines[l].state = pending & lines[l].tag = t then
+    lines[l].readers := lines[l].readers + 1;
+    slots[s].state := wait_fill;
+  elsif lines[l].state = invalid then
+    take_line(s);
+  elsif lines[l].state = valid & lines[l].readers = 0 then
+    take_line(s);
+#ifdef REPLACE_LOCKED
+  elsif lines[l].state = valid then
+    take_line(s);
+#endif
+  else
+    slots[s].state := wait_lock;
+  end;
+end;
+
+function any_line_in_use(): boolean;
+begin
+  return exists l: line_id do lines[l].state = valid | lines[l].state = pending end;
+end;
+
+startstate "empty"
+begin
+  for s: slot_id do
+    clear_slot(s);
+  end;
+  head := 0;
+  in_flight := 0;
+  for l: line_id do
+    clear_line(l);
+    clear_l1(l);
+  end;
+  undefine base;
+  base_valid := false;
+  settled := true;
+end;
+
+-- ray arrival
+ruleset t: tag_id; l: line_id do
+  rule "ray arrives"
+    base_valid & in_flight < SLOT_COUNT
+  ==>
+  var s: slot_id;
+  begin
+    s := (head + in_flight) % SLOT_COUNT;
+    in_flight := in_flight + 1;
+    slots[s].line := l;
+    slots[s].tag := t;
+    if settled then
+      slots[s].version := base;
+    else
+      undefine slots[s].version;
+    end;
+    lookup(s);
+  end;
+end;
+
+-- retry of the eligible slot nearest the head
+rule "retry"
+  exists k: slot_id do
+    k < in_flight & slots[(head + k) % SLOT_COUNT].state = wait_lock
+    & !locked(slots[(head + k) % SLOT_COUNT].line)
+  end
+==>
+var s: slot_id;
+var found: boolean;
+begin
+  found := false;
+  for k: slot_id do
+    s := (head + k) % SLOT_COUNT;
+    if !found & k < in_flight & slots[s].state = wait_lock & !locked(slots[s].line) then
+      found := true;
+      lookup(s);
+    end;
+  end;
+end;
+
+-- line request, lowest index first
+rule "line request"
+  exists l: line_id do lines[l].need_request end
+==>
+var found: boolean;
+begin
+  found := false;
+  for l: line_id do
+    if !found & lines[l].need_request then
+      found := true;
+      assert !l1[l].busy "second request for a line whose fill is still on the way";
+      l1[l].busy := true;
+      l1[l].tag := lines[l].tag;
+      l1[l].version := base;
+      for b: beat_id do
+        l1[l].sent[b] := false;
+      end;
+      lines[l].need_request := false;
+    end;
+  end;
+end;
+
+-- response beat, any order, interleaved between lines
+ruleset l: line_id; b: beat_id do
+  rule "response beat"
+    l1[l].busy & !l1[l].sent[b]
+  ==>
+  var tag: tag_id;
+  var version: version_id;
+  begin
+    tag := l1[l].tag;
+    version := l1[l].version;
+    l1[l].sent[b] := true;
+    if complete(l1[l].sent) then
+      clear_l1(l);
+    end;
+
+    if incomplete_fill(l) & !lines[l].mask[b] then
+      assert lines[l].tag = tag "beat of another instance written into a line";
+      records[l][b].tag := tag;
+      records[l][b].version := version;
+      lines[l].mask[b] := true;
+      if complete(lines[l].mask) then
+        for s: slot_id do
+          if slots[s].state = wait_fill & slots[s].line = l then
+            slots[s].state := ready;
+          end;
+        end;
+        if lines[l].state = pending then
+          lines[l].state := valid;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- issue of the ready slot nearest the head
+rule "issue"
+  exists s: slot_id do slots[s].state = ready end
+==>
+var s: slot_id;
+var l: line_id;
+var found: boolean;
+begin
+  found := false;
+  for k: slot_id do
+    s := (head + k) % SLOT_COUNT;
+    if !found & k < in_flight & slots[s].state = ready then
+      found := true;
+      l := slots[s].line;
+      assert lines[l].state != invalid & lines[l].tag = slots[s].tag "ray reads a line that another instance owns";
+      for b: beat_id do
+        assert !isundefined(records[l][b].tag) "ray reads a beat that no fill wrote";
+        assert records[l][b].tag = slots[s].tag "ray reads a beat of another instance";
+        assert records[l][b].version = records[l][0].version "ray reads beats of two record tables";
+        if !isundefined(slots[s].version) then
+          assert records[l][b].version = slots[s].version "ray reads a record from an old table";
+        end;
+      end;
+      lines[l].readers := lines[l].readers - 1;
+      slots[s].state := done;
+      release_stale(l);
+    end;
+  end;
+end;
+
+rule "retire"
+  in_flight > 0 & slots[head].state = done
+==>
+begin
+  clear_slot(head);
+  head := (head + 1) % SLOT_COUNT;
+  in_flight := in_flight - 1;
+end;
+
+-- software
+rule "invalidate"
+  true
+==>
+begin
+  for l: line_id do
+    if lines[l].state = pending then
+#ifdef INVALIDATE_PENDING
+      clear_line(l);
+#else
+      lines[l].state := stale;
+#endif
+    elsif lines[l].state = valid & lines[l].readers > 0 then
+      lines[l].state := stale;
+    elsif lines[l].state = valid then
+      clear_line(l);
+    end;
+  end;
+  settled := true;
+end;
+
+-- a base write lets every ray already in flight read either table
+ruleset v: version_id do
+  rule "base write"
+    true
+  ==>
+  begin
+    if isundefined(base) | v != base then
+      settled := !any_line_in_use();
+      for s: slot_id do
+        undefine slots[s].version;
+      end;
+    end;
+    base := v;
+    base_valid := true;
+  end;
+end;
+
+-- the L1 drops its queue on a core reset
+#ifdef CORE_RESET
+rule "core reset"
+  true
+==>
+begin
+  for s: slot_id do
+    clear_slot(s);
+  end;
+  head := 0;
+  in_flight := 0;
+  for l: line_id do
+    clear_line(l);
+#ifndef L1_KEEPS_QUEUE
+    clear_l1(l);
+#endif
+  end;
+  undefine base;
+  base_valid := false;
+  settled := true;
+end;
+#endif
+
+invariant "attached slots own their line"
+  forall s: slot_id do
+    (slots[s].state = wait_fill | slots[s].state = ready)
+    -> (lines[slots[s].line].state != invalid & lines[slots[s].line].tag = slots[s].tag)
+  end;
+
+invariant "reader count matches attached slots"
+  forall l: line_id do
+    lines[l].readers = reader_count(l)
+  end;
+
+invariant "waiting slots wait for an incomplete line"
+  forall s: slot_id do
+    (slots[s].state = wait_fill -> incomplete_fill(slots[s].line))
+    & (slots[s].state = ready -> complete(lines[slots[s].line].mask))
+  end;
+
+invariant "every incomplete line has its fill on the way"
+  forall l: line_id do
+    incomplete_fill(l) -> (lines[l].need_request | l1[l].busy)
+  end;
+
+#ifndef CORE_RESET
+invariant "every fill on the way belongs to its line"
+  forall l: line_id do
+    l1[l].busy -> (incomplete_fill(l) & !lines[l].need_request & lines[l].tag = l1[l].tag)
+  end;
+
+liveness "every ray retires"
+  in_flight = 0;
+#endif
+
+-- reachability of the cases that matter, so that no check passes vacuously
+cover "stale line serves an attached ray"
+  exists s: slot_id do
+    (slots[s].state = wait_fill | slots[s].state = ready) & lines[slots[s].line].state = stale
+  end;
+
+cover "ray waits behind a stale line"
+  exists s: slot_id do slots[s].state = wait_lock & lines[slots[s].line].state = stale end;
+
+cover "ray waits for a locked line of another instance"
+  exists s: slot_id do
+    slots[s].state = wait_lock & lines[slots[s].line].state = valid & lines[slots[s].line].readers > 0
+  end;
+
+cover "two lines fill at once"
+  forall l: line_id do l1[l].busy & (exists b: beat_id do l1[l].sent[b] end) end;
+
+cover "every slot in flight"
+  in_flight = SLOT_COUNT;

@@ -1,0 +1,602 @@
+-- instance cache, issue and retirement, one rule per clock cycle
+
+const
+  SLOT_COUNT: 3;
+  LINE_COUNT: 2;
+  TAG_COUNT: 2;
+  BEAT_COUNT: 3;
+  ISSUE_SPACING: 3;
+  BOX_LATENCY: 4;
+
+type
+  slot_id: 0..SLOT_COUNT-1;
+  slot_count: 0..SLOT_COUNT;
+  line_id: 0..LINE_COUNT-1;
+  tag_id: 0..TAG_COUNT-1;
+  beat_id: 0..BEAT_COUNT-1;
+  beat_mask: array [beat_id] of boolean;
+  stage_id: 0..BOX_LATENCY-1;
+  spacing_count: 0..ISSUE_SPACING-1;
+
+  ray_choice: 0..TAG_COUNT*LINE_COUNT;
+  beat_count: 0..BEAT_COUNT;
+  beat_choice: 0..LINE_COUNT;
+
+  slot_state: enum { free, wait_fill, wait_lock, ready, issued, done };
+  line_state: enum { invalid, pending, valid, stale };
+
+  slot_entry: record
+    state: slot_state;
+    line: line_id;
+    tag: tag_id;
+    stashed: boolean;
+  end;
+
+  line_entry: record
+    state: line_state;
+    tag: tag_id;
+    mask: beat_mask;
+    readers: slot_count;
+    need_request: boolean;
+  end;
+
+  -- the L1 returns the beats of a line in order here, which the message
+  -- model does not assume
+  l1_request: record
+    busy: boolean;
+    tag: tag_id;
+    sent: beat_count;
+  end;
+
+  ray_register: record
+    valid: boolean;
+    tag: tag_id;
+    line: line_id;
+  end;
+
+  beat_register: record
+    valid: boolean;
+    line: line_id;
+    beat: beat_id;
+    tag: tag_id;
+  end;
+
+  slot_register: record
+    valid: boolean;
+    slot: slot_id;
+  end;
+
+  unit_state: record
+    slots: array [slot_id] of slot_entry;
+    head: slot_id;
+    in_flight: slot_count;
+    lines: array [line_id] of line_entry;
+    records: array [line_id] of array [beat_id] of tag_id;
+    l1: array [line_id] of l1_request;
+    intake: ray_register;
+    stash_write: slot_register;
+    fill: beat_register;
+    issue_wait: spacing_count;
+    datapath: array [stage_id] of slot_register;
+    reorder_read: slot_register;
+    output: slot_register;
+    load_next: slot_id;
+  end;
+
+var
+  now: unit_state;
+  draining: boolean;
+
+function complete(mask: beat_mask): boolean;
+begin
+  return forall b: beat_id do mask[b] end;
+end;
+
+function incomplete_fill(var u: unit_state; l: line_id): boolean;
+begin
+  return u.lines[l].state = pending | (u.lines[l].state = stale & !complete(u.lines[l].mask));
+end;
+
+function locked(var u: unit_state; l: line_id): boolean;
+begin
+  return u.lines[l].readers > 0 | incomplete_fill(u, l);
+end;
+
+function attached(var u: unit_state; s: slot_id; l: line_id): boolean;
+begin
+  return (u.slots[s].state = wait_fill | u.slots[s].state = ready) & u.slots[s].line = l;
+end;
+
+function reader_count(var u: unit_state; l: line_id): slot_count;
+var count: slot_count;
+begin
+  count := 0;
+  for s: slot_id do
+    if attached(u, s, l) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function in_use(var u: unit_state; s: slot_id): boolean;
+begin
+  return (s + SLOT_COUNT - u.head) % SLOT_COUNT < u.in_flight;
+end;
+
+function oldest(var u: unit_state; state: slot_state): slot_id;
+var s: slot_id;
+begin
+  for k: slot_id do
+    s := (u.head + k) % SLOT_COUNT;
+    if k < u.in_flight & u.slots[s].state = state then
+      return s;
+    end;
+  end;
+  error "no slot in this state";
+end;
+
+function eligible(var u: unit_state; s: slot_id): boolean;
+begin
+  return in_use(u, s) & u.slots[s].state = wait_lock & !locked(u, u.slots[s].line);
+end;
+
+function oldest_eligible(var u: unit_state): slot_id;
+var s: slot_id;
+begin
+  for k: slot_id do
+    s := (u.head + k) % SLOT_COUNT;
+    if eligible(u, s) then
+      return s;
+    end;
+  end;
+  error "no eligible slot";
+end;
+
+function issue_now(var u: unit_state): boolean;
+begin
+  return u.issue_wait = 0 & exists s: slot_id do in_use(u, s) & u.slots[s].state = ready end;
+end;
+
+function retry_now(var u: unit_state): boolean;
+begin
+  return exists s: slot_id do eligible(u, s) end;
+end;
+
+-- the input register drains only when the lookup port is free, a slot is
+-- free and no stash write is still waiting for the port
+function intake_moves(var u: unit_state): boolean;
+begin
+  return !retry_now(u) & u.in_flight < SLOT_COUNT & !u.stash_write.valid;
+end;
+
+procedure clear_slot(var u: unit_state; s: slot_id);
+begin
+  u.slots[s].state := free;
+  undefine u.slots[s].line;
+  undefine u.slots[s].tag;
+  undefine u.slots[s].stashed;
+end;
+
+-- the record SRAM keeps its data in the design, but nothing may read an
+-- invalid line, so its contents are dropped from the state here
+procedure clear_line(var u: unit_state; l: line_id);
+begin
+  u.lines[l].state := invalid;
+  undefine u.lines[l].tag;
+  undefine u.lines[l].mask;
+  u.lines[l].readers := 0;
+  u.lines[l].need_request := false;
+  undefine u.records[l];
+end;
+
+procedure clear_l1(var u: unit_state; l: line_id);
+begin
+  u.l1[l].busy := false;
+  undefine u.l1[l].tag;
+  undefine u.l1[l].sent;
+end;
+
+procedure clear_register(var r: slot_register);
+begin
+  r.valid := false;
+  undefine r.slot;
+end;
+
+-- lookup against the line table as it stood at the start of the cycle,
+-- with the changes written into the next state
+procedure lookup(var next: unit_state; s: slot_id; l: line_id; t: tag_id);
+var line: line_entry;
+begin
+  line := now.lines[l];
+  if line.state = valid & line.tag = t then
+    next.lines[l].readers := next.lines[l].readers + 1;
+    next.slots[s].state := ready;
+  elsif line.state = pending & line.tag = t then
+    next.lines[l].readers := next.lines[l].readers + 1;
+    next.slots[s].state := wait_fill;
+#ifdef REPLACE_LOCKED
+  elsif line.state = invalid | line.state = valid then
+#else
+  elsif line.state = invalid | (line.state = valid & line.readers = 0) then
+#endif
+    next.lines[l].state := pending;
+    next.lines[l].tag := t;
+    for b: beat_id do
+      next.lines[l].mask[b] := false;
+    end;
+    next.lines[l].readers := next.lines[l].readers + 1;
+    next.lines[l].need_request := true;
+    undefine next.records[l];
+    next.slots[s].state := wait_fill;
+  else
+    next.slots[s].state := wait_lock;
+  end;
+end;
+
+startstate "empty"
+begin
+  for s: slot_id do
+    clear_slot(now, s);
+  end;
+  now.head := 0;
+  now.in_flight := 0;
+  for l: line_id do
+    clear_line(now, l);
+    clear_l1(now, l);
+  end;
+  now.intake.valid := false;
+  undefine now.intake.tag;
+  undefine now.intake.line;
+  clear_register(now.stash_write);
+  now.fill.valid := false;
+  undefine now.fill.line;
+  undefine now.fill.beat;
+  undefine now.fill.tag;
+  now.issue_wait := 0;
+  for k: stage_id do
+    clear_register(now.datapath[k]);
+  end;
+  clear_register(now.reorder_read);
+  clear_register(now.output);
+  now.load_next := 0;
+  draining := false;
+end;
+
+procedure clock(ray: ray_choice; beat: beat_choice; invalidate: boolean; res_ready: boolean);
+var next: unit_state;
+var leaving: boolean;
+var finished: slot_register;
+var load_slot: slot_id;
+var bypass: boolean;
+var start_read: boolean;
+var issue: boolean;
+var issue_slot: slot_id;
+var retry: boolean;
+var retry_slot: slot_id;
+var s: slot_id;
+var l: line_id;
+var b: beat_id;
+var found: boolean;
+var completed: array [line_id] of boolean;
+begin
+  next := now;
+  for m: line_id do
+    completed[m] := false;
+  end;
+
+  -- retirement
+  leaving := now.output.valid & res_ready;
+  if leaving then
+    s := now.output.slot;
+    assert s = now.head "result leaves out of arrival order";
+    assert now.slots[s].state = done "result leaves before its slot is done";
+    clear_slot(next, s);
+    next.head := (now.head + 1) % SLOT_COUNT;
+    next.in_flight := next.in_flight - 1;
+    clear_register(next.output);
+  end;
+
+  finished := now.datapath[BOX_LATENCY - 1];
+  if finished.valid then
+    assert now.slots[finished.slot].state = issued "box test finishes a slot that is not issued";
+    next.slots[finished.slot].state := done;
+  end;
+
+#ifdef RETIRE_AT_HEAD
+  load_slot := now.head;
+  bypass := finished.valid & finished.slot = load_slot & (!now.output.valid | leaving);
+  start_read := now.in_flight > 0 & now.slots[load_slot].state = done
+                & !finished.valid & (!now.output.valid | leaving);
+#else
+  load_slot := now.load_next;
+  bypass := finished.valid & finished.slot = load_slot & (!now.output.valid | leaving)
+            & !now.reorder_read.valid;
+  start_read := in_use(now, load_slot) & now.slots[load_slot].state = done
+                & !finished.valid & (!now.output.valid | leaving) & !now.reorder_read.valid;
+#endif
+  assert !(bypass & now.reorder_read.valid) "box test and reorder read load the output register together";
+
+  clear_register(next.reorder_read);
+  if now.reorder_read.valid then
+    s := now.reorder_read.slot;
+    assert !now.output.valid | leaving "reorder read lands on a full output register";
+    assert now.slots[s].state = done & !(leaving & s = now.output.slot) "output register loaded with a slot that has left";
+    next.output.valid := true;
+    next.output.slot := s;
+  end;
+  if bypass then
+    next.output.valid := true;
+    next.output.slot := finished.slot;
+    next.load_next := (load_slot + 1) % SLOT_COUNT;
+  end;
+  if start_read then
+    next.reorder_read.valid := true;
+    next.reorder_read.slot := load_slot;
+    next.load_next := (load_slot + 1) % SLOT_COUNT;
+  end;
+
+  -- issue
+  issue := issue_now(now);
+  if issue then
+    issue_slot := oldest(now, ready);
+  end;
+
+  for k: stage_id do
+    if k > 0 then
+      next.datapath[k] := now.datapath[k - 1];
+    end;
+  end;
+  clear_register(next.datapath[0]);
+
+  if issue then
+    s := issue_slot;
+    l := now.slots[s].line;
+    assert now.slots[s].stashed "issue reads a stash entry before its write";
+    assert now.lines[l].state != invalid & now.lines[l].tag = now.slots[s].tag "ray reads a line that another instance owns";
+    for c: beat_id do
+      assert !isundefined(now.records[l][c]) "ray reads a beat that no fill wrote";
+      assert now.records[l][c] = now.slots[s].tag "ray reads a beat of another instance";
+    end;
+    next.lines[l].readers := next.lines[l].readers - 1;
+    next.slots[s].state := issued;
+    next.datapath[0].valid := true;
+    next.datapath[0].slot := s;
+    next.issue_wait := ISSUE_SPACING - 1;
+  elsif now.issue_wait > 0 then
+    next.issue_wait := now.issue_wait - 1;
+  end;
+
+  -- fill write, which waits while the issue read holds the record SRAMs
+  if now.fill.valid & !issue then
+    l := now.fill.line;
+    b := now.fill.beat;
+    if incomplete_fill(now, l) & !now.lines[l].mask[b] then
+      assert now.lines[l].tag = now.fill.tag "beat of another instance written into a line";
+      next.records[l][b] := now.fill.tag;
+      next.lines[l].mask[b] := true;
+      if complete(next.lines[l].mask) then
+        completed[l] := true;
+        if now.lines[l].state = pending then
+          next.lines[l].state := valid;
+        end;
+      end;
+    end;
+    next.fill.valid := false;
+    undefine next.fill.line;
+    undefine next.fill.beat;
+    undefine next.fill.tag;
+  end;
+
+  if beat != 0 then
+    l := beat - 1;
+    next.fill.valid := true;
+    next.fill.line := l;
+    next.fill.beat := now.l1[l].sent;
+    next.fill.tag := now.l1[l].tag;
+    next.l1[l].sent := now.l1[l].sent + 1;
+    if next.l1[l].sent = BEAT_COUNT then
+      clear_l1(next, l);
+    end;
+  end;
+
+  -- delayed stash write
+  if now.stash_write.valid then
+    assert !issue "second stash write lost to the issue read";
+    next.slots[now.stash_write.slot].stashed := true;
+    clear_register(next.stash_write);
+  end;
+
+  -- lookup port, retry before intake
+  retry := retry_now(now);
+  if retry then
+    retry_slot := oldest_eligible(now);
+  end;
+
+  if retry then
+    lookup(next, retry_slot, now.slots[retry_slot].line, now.slots[retry_slot].tag);
+  elsif now.intake.valid & intake_moves(now) then
+    s := (now.head + now.in_flight) % SLOT_COUNT;
+    next.in_flight := next.in_flight + 1;
+    next.slots[s].line := now.intake.line;
+    next.slots[s].tag := now.intake.tag;
+    if issue then
+      next.slots[s].stashed := false;
+      next.stash_write.valid := true;
+      next.stash_write.slot := s;
+    else
+      next.slots[s].stashed := true;
+    end;
+    lookup(next, s, now.intake.line, now.intake.tag);
+    next.intake.valid := false;
+    undefine next.intake.tag;
+    undefine next.intake.line;
+  end;
+
+  -- line request, lowest index first, always taken by the L1
+  found := false;
+  for m: line_id do
+    if !found & now.lines[m].need_request then
+      found := true;
+      assert !now.l1[m].busy "second request for a line whose fill is still on the way";
+      next.l1[m].busy := true;
+      next.l1[m].tag := now.lines[m].tag;
+      next.l1[m].sent := 0;
+      next.lines[m].need_request := false;
+    end;
+  end;
+
+  -- wake the slots of a complete line
+  for m: slot_id do
+#ifdef WAKE_ON_LAST_BEAT
+    if now.slots[m].state = wait_fill & completed[now.slots[m].line] then
+#else
+    if next.slots[m].state = wait_fill & complete(next.lines[next.slots[m].line].mask) then
+#endif
+      next.slots[m].state := ready;
+    end;
+  end;
+
+  -- software
+  if invalidate then
+    for m: line_id do
+#ifdef INVALIDATE_FROM_REGISTERS
+      if now.lines[m].state = pending then
+        next.lines[m].state := stale;
+      elsif now.lines[m].state = valid & now.lines[m].readers > 0 then
+        next.lines[m].state := stale;
+      elsif now.lines[m].state = valid | now.lines[m].state = invalid then
+        next.lines[m].state := invalid;
+      end;
+#else
+      if next.lines[m].state = pending then
+#ifdef INVALIDATE_PENDING
+        clear_line(next, m);
+#else
+        next.lines[m].state := stale;
+#endif
+      elsif next.lines[m].state = valid & next.lines[m].readers > 0 then
+        next.lines[m].state := stale;
+      elsif next.lines[m].state = valid then
+        clear_line(next, m);
+      end;
+#endif
+    end;
+  end;
+
+  for m: line_id do
+    if next.lines[m].state = stale & !locked(next, m) then
+      clear_line(next, m);
+    end;
+  end;
+
+  -- ray port
+  if ray != 0 then
+    next.intake.valid := true;
+    next.intake.tag := (ray - 1) / LINE_COUNT;
+    next.intake.line := (ray - 1) % LINE_COUNT;
+  end;
+
+  now := next;
+end;
+
+function ray_taken(): boolean;
+begin
+  return !now.intake.valid | intake_moves(now);
+end;
+
+function beat_taken(l: line_id): boolean;
+begin
+  return (!now.fill.valid | !issue_now(now)) & now.l1[l].busy;
+end;
+
+function empty(): boolean;
+begin
+  return now.in_flight = 0 & !now.intake.valid;
+end;
+
+ruleset ray: ray_choice; beat: beat_choice; invalidate: boolean; res_ready: boolean do
+  rule "clock"
+    !draining & (ray = 0 | ray_taken()) & (beat = 0 | beat_taken(beat - 1))
+  ==>
+  begin
+    clock(ray, beat, invalidate, res_ready);
+  end;
+end;
+
+-- progress: from any state, a quiet environment (no rays, no invalidate,
+-- results taken, the lowest line with beats due sends one whenever it can)
+-- empties the unit; a drain cycle that changes nothing is a deadlock
+rule "start draining"
+  !draining & !empty()
+==>
+begin
+  draining := true;
+end;
+
+rule "drain cycle"
+  draining & !empty()
+==>
+var beat: beat_choice;
+begin
+  beat := 0;
+  for l: line_id do
+    if beat = 0 & beat_taken(l) then
+      beat := l + 1;
+    end;
+  end;
+  clock(0, beat, false, true);
+end;
+
+rule "drained"
+  draining & empty()
+==>
+begin
+  draining := false;
+end;
+
+invariant "attached slots own their line"
+  forall s: slot_id do
+    (now.slots[s].state = wait_fill | now.slots[s].state = ready)
+    -> (now.lines[now.slots[s].line].state != invalid & now.lines[now.slots[s].line].tag = now.slots[s].tag)
+  end;
+
+invariant "reader count matches attached slots"
+  forall l: line_id do
+    now.lines[l].readers = reader_count(now, l)
+  end;
+
+invariant "every incomplete line has its fill on the way"
+  forall l: line_id do
+    incomplete_fill(now, l)
+    -> (now.lines[l].need_request | now.l1[l].busy | (now.fill.valid & now.fill.line = l))
+  end;
+
+invariant "free slots lie outside the ring"
+  forall s: slot_id do
+    (now.slots[s].state = free) = !in_use(now, s)
+  end;
+
+-- reachability of the cases that matter, so that no check passes vacuously
+cover "fill write waits for the issue read"
+  now.fill.valid & issue_now(now);
+
+cover "stash write waits for the issue read"
+  now.stash_write.valid;
+
+cover "retry and intake meet at the lookup port"
+  now.intake.valid & retry_now(now);
+
+cover "stale line serves an attached ray"
+  exists s: slot_id do
+    (now.slots[s].state = wait_fill | now.slots[s].state = ready) & now.lines[now.slots[s].line].state = stale
+  end;
+
+cover "ray waits behind a stale line"
+  exists s: slot_id do now.slots[s].state = wait_lock & now.lines[now.slots[s].line].state = stale end;
+
+cover "reorder read in flight while a result waits behind it"
+  now.reorder_read.valid & exists s: slot_id do in_use(now, s) & now.slots[s].state = done & s != now.reorder_read.slot end;
+
+cover "two rays in the datapath"
+  now.datapath[0].valid & now.datapath[BOX_LATENCY - 1].valid;
