@@ -6,4 +6,4 @@ DOT_UNITS ?= 1
 all: cases bench
 
 include $(sort $(wildcard mk/*.mk))
--include tools/tools.mk
+-include $(sort $(wildcard tools/*.mk))
