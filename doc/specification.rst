@@ -206,6 +206,61 @@ of ``res_order`` (bits ``2k+1:2k``) is the index of the child in place
 The result carries the object-space origin, the three reciprocals, ``t_min``
 and ``t_max`` unchanged, the hit mask, the order and the tag.
 
+Pipeline schedule
+-----------------
+
+A ray on a valid line (a cache hit) with the reorder buffer empty takes 35
+cycles from the edge at which it is accepted to the first edge at which
+``res_valid`` is high. The limit is 38. Cycle numbers below count edges after
+the accepting edge, for one dot-product unit.
+
+=====  ======================================================================
+edge   event
+=====  ======================================================================
+0      ray in the input register
+1      lookup done, slot ready, stash entry written
+2      issue read of the stash and the three record SRAMs
+3      ``start``: the read data is valid and enters the operand capture
+10-12  direction rows x, y, z leave the dot product (7 stages)
+13-15  origin rows x, y, z leave the dot product
+19-21  reciprocals of x, y, z (9 stages)
+22-24  offsets of x, y, z (3 stages)
+22-27  six plane cycles of the four plane units (5 stages each)
+34     ``done``: the box test (2 stages) has the hit mask and the order
+35     result in the output register, ``res_valid`` high
+=====  ======================================================================
+
+The datapath latency from ``start`` to ``done`` is 31 cycles with one
+dot-product unit and 28 with two. Each unit's stage count was set by
+synthesis at 755 ps (943 ps less 20% for placement) with the SS LVT
+libraries, so that every stage's worst path lies between half the period and
+the whole period.
+
+=================  ======  ====================================================
+unit               stages  work per stage
+=================  ======  ====================================================
+dot_product        7       capture and unpack, products, sort and compress,
+                           align, add, normalize, round
+reciprocal         9       radix-2 SRT with a carry-save remainder, three
+                           digits a stage, rounding in the last
+offset_multiply    3       partial products, sum, directed roundings
+plane_unit         5       unpack and slab rules, product, align and add,
+                           normalize, round, flush and step
+box_test           2       running limits, then hit mask and order
+=================  ======  ====================================================
+
+The dot product keeps the exact sum at a bounded width. The four terms are
+sorted by weight and every gap wider than 75 bits between neighbouring terms
+is cut to 75, so the terms fit a 276-bit accumulator. A lower cluster of
+terms can then only reach the sticky and borrow positions below the guard
+bit of any result of the upper cluster, even when the upper cluster cancels
+down to its lowest bit. After normalization the cut of the cluster that
+holds the leading one is added back to the exponent. A limit of 74 is the
+least that is exact, and 73 was seen to fail on a test draw.
+
+The reciprocal of a mantissa other than 1.0 is never exact, so its sticky bit
+is always set and the guard bit alone decides the rounding.
+
 Slots and ordering
 ------------------
 
