@@ -262,9 +262,10 @@ counters are cleared. After the reset:
 - The bus pass-through is unaffected.
 - The APB side learns of the reset through its own two-stage synchronizer.
   An access that the APB side handles while it sees the core domain in reset
-  completes with PSLVERR and no effect. Because the APB side learns of the end
-  of the reset up to three ``pclk`` cycles after edge R + 2, an access that
-  starts shortly after ``rst_n`` rises can still end with PSLVERR.
+  completes with PSLVERR and no effect. The core domain holds this notice
+  for 31 ``clk`` cycles after edge R + 2, and the APB side sees its end up to
+  three ``pclk`` cycles later (about 9 ``pclk`` cycles in all), so an access
+  that starts shortly after ``rst_n`` rises can still end with PSLVERR.
   Software repeats an access that ends with PSLVERR.
 - An APB access in progress when ``rst_n`` falls completes with PSLVERR and
   no effect, or normally if the core performed it before the reset, in which

@@ -65,7 +65,10 @@ Errors
   that is not a multiple of 4;
 - a write to STATUS;
 - any access while the APB side sees the core domain in reset. The APB side
-  sees the end of a core reset up to three ``pclk`` cycles late.
+  holds this view for 31 ``clk`` cycles after the core domain leaves reset
+  and sees its end up to three ``pclk`` cycles later, about 9 ``pclk``
+  cycles in all, so that no access that was in progress at a core reset,
+  however short, takes effect after it.
 
 An access with an error has no effect, and a read with an error returns 0.
 Writes to unused bits are ignored.

@@ -1,0 +1,68 @@
+include = "signoff/solleret_itu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/solleret_itu.v"
+def = "build/flow/final/solleret_itu.def"
+gds = "build/flow/final/solleret_itu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin clears only its own three-stage synchronizer, whose last stage resets the domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers are held by their pins and take no part in the chains; the chains carry no reset"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge"]
+reason = "core acknowledge into the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_notice"]
+reason = "copy of the core reset into the APB domain, which answers with PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_select", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "address, write flag and write data, held by the APB side while the request is up and read by the core only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "read data and error, held by the core while the acknowledge is up and taken by the APB side only once the acknowledge is seen"
