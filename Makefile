@@ -6,4 +6,4 @@ DOT_UNITS ?= 1
 all: cases bench
 
 include $(sort $(wildcard mk/*.mk))
--include $(sort $(wildcard tools/*.mk))
+-include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
