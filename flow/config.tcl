@@ -1,0 +1,83 @@
+# design
+set design(top) solleret_itu
+set design(platform) $::env(FLOW_HOME)/platforms/asap7
+set design(site) asap7sc7p5t
+set design(vts) {L SL}
+set design(macros) {fakeram7_64x256 fakeram7_64x28}
+set design(func_sdc) constraints/func.sdc
+# the kit's thinnest cells crowd the pins, as in synthesis
+set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.5
+# Core edges on a multiple of 2.16 um (8 rows, 45 M4 tracks) keep the pins of
+# macros that touch the top or bottom edge on M4 tracks.
+set floorplan(core_space) 2.16
+set floorplan(row_group) 8
+
+# macros
+set macros(halo) 2.0
+set macros(channel) 10.0
+set macros(edge_keepout) 14.0
+set macros(stash) {u_stash_ray u_stash_tag}
+set macros(reorder) {u_reorder_result u_reorder_flags}
+set macros(record_west) {u_record0 u_record1}
+set macros(record_east) {u_record2}
+
+# pins
+# the plan's band of x 90 to 115 um in a 199 um core, as shares of the core width
+set pins(bus_band_centre) 0.515
+set pins(bus_band_width) 25.0
+set pins(bus_layers) {M5 M7}
+set pins(vertical_layers) {M5 M7}
+set pins(horizontal_layers) {M4 M6}
+set pins(corner_keepout) 1.0
+
+# taps
+set taps(master) TAPCELL_ASAP7_75t_L
+set taps(distance) 25
+
+# power grid
+set grid(power_pins) {^VDD$}
+set grid(ground_pins) {^VSS$}
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_pitch) 10.8
+set grid(m6_width) 0.288
+set grid(m6_pitch) 10.8
+# pdngen builds no via stack from M6 to M8, so sparse M7 straps join them
+set grid(m7_width) 0.544
+set grid(m7_pitch) 21.6
+set grid(m8_width) 1.6
+set grid(m8_pitch) 21.6
+set grid(m9_width) 1.6
+set grid(m9_pitch) 21.6
+# cut pitches that keep pdngen's via arrays inside the deck's V6 and V8 spacing
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m8_m9_cut_pitch) 0.114
+set grid(pin_layers) {M8 M9}
+
+# routing
+set routing(signal) M2-M7
+set routing(clock) M4-M7
+set routing(supply) {M8 M9}
+
+# scan
+set scan(clk_chains) 16
+set scan(pclk_chains) 1
+# synchronizer stages stay plain flops and join no chain
+set scan(plain_flops) {*_sync.*_stage*}
+set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# global placement
+set place(density) 0.62
+# The bus stages keep to the ends of the band, so that the long wire across
+# the die is the stage-to-stage path, which has the whole period. Each
+# region holds 288 scan flops (105 um2) at about a third of its area.
+set place(bus_stages) {u_bus.south_stage* south u_bus.north_stage* north}
+set place(bus_region_height) 12.0
+
+# detailed placement and repair
+set repair(setup_margin) 0
+set repair(max_utilization) 80
