@@ -460,3 +460,63 @@ Every pipeline register group with a valid bit is clock gated by it through
 the synchronizer stages is a mux-D scan flop. Chains 0 to 15 hold the
 ``clk`` flops, balanced to within one flop, and chain 16 holds the ``pclk``
 flops.
+
+Size
+----
+
+The first synthesis of the full design at SS gave these counts (run
+``synthesis_dot_units`` in runs/):
+
+==========  ======  =========  ==================
+DOT_UNITS   cells   registers  area (um2, macros
+                               included)
+==========  ======  =========  ==================
+1           65,186  13,408     17,114
+2           98,145  18,036     21,582
+==========  ======  =========  ==================
+
+``DOT_UNITS`` is 1, the count nearer to the planned 52,000, for one ray every
+six cycles (177 M rays/s at 1.06 GHz). Neither count is near the plan, so the
+planned size is corrected to about 66,000 cells. Most of the difference is
+in the dot product (18,300 cells) and in the instance cache (16,300 cells),
+whose 64 lines, 64 slots and per-slot tags are held in flops.
+
+Floorplan and clocking
+----------------------
+
+The core is sized from the synthesized netlist at 54% utilization: 9,377
+um2 of standard cells, 977 um2 more for the scan flops that replace the
+plain ones, 105 um2 of taps and 7,956 um2 of macros give 18,415 um2, and
+18,415 / 0.54 = 34,100 um2. A 1.5:1 core of that area is 226 by 151 um.
+Rows come in groups of eight (2.16 um) so that a macro that touches the core
+edge keeps its M4 pins on the routing tracks, which gives a core of 225.72 by
+149.04 um (54.7%) and a die of 230.04 by 153.36 um.
+
+Data flows west to east. The stash pair sits in the north-west corner with
+its pins facing east, and the ray pins run down the west edge south of it.
+The reorder pair sits in the north-east corner with its pins facing west,
+beside the result pins on the east edge. The three record SRAMs stand on the
+south edge by the L1 pins, two west of the bus band (pins east) and one east
+of it (pins west). The arithmetic array fills the centre. The APB block, the
+clock, reset and scan pins are on the north edge.
+
+Macros stand R0 or MY, since fakeram pins are all on one edge (M4). Each has
+a channel of at least 10 um in front of its pins for hold buffers and a 2 um
+halo elsewhere, and touches the core edge or keeps 14 um from it so that
+every row beside it gets taps.
+
+The bus band is 25 um wide, at x 105.9 to 130.9 um, clear of macros and pin
+channels at both edges. ``bus_in`` enters on the south edge and ``bus_out``
+leaves on the north edge, bit i of both at the same x in ascending order from
+west to east, with pins alternating on M5 and M7. The first flop stage is
+held in a 12 um region at the south end of the band and the second at the
+north end.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps that reach the rails and the macros' M4 supply pins, sparse M7 straps
+(0.544 um every 21.6 um per net) because M6 cannot be joined to M8 directly,
+and M8 and M9 straps that are the block's supply pins.
+
+The scan flops form 16 chains of 832 or 833 flops on ``clk`` and one of 73
+flops on ``pclk``, stitched by location after the first global placement.
+The scan pins sit on the north edge in chain order.

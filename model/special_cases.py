@@ -351,6 +351,45 @@ def flush_corner_case():
     return case
 
 
+def exit_plane_cases():
+    """Origins on an exit plane, where p r + off_up is an exact zero that
+    steps up to +2^-126. Every child holds the same box, so that each plane
+    unit meets the zero sum."""
+    cases = []
+    box = [(4, 8), (0, 8), (0, 8)]
+    inside = bits(4.0)
+    cases.append(Case("origin on the low x plane, moving down x",
+                      record([box] * 4), ray([inside, inside, inside], [MINUS_ONE, 0, 0]),
+                      required_hit=0b1111, required_order=[0, 1, 2, 3]))
+    cases.append(Case("origin on the high x plane, moving up x",
+                      record([box] * 4), ray([bits(8.0), inside, inside], [ONE, 0, 0]),
+                      required_hit=0b1111, required_order=[0, 1, 2, 3]))
+    cases.append(Case("origin on a zero low y plane, moving down y",
+                      record([box] * 4), ray([inside, 0, inside], [0, bits(-2.0), 0]),
+                      required_hit=0b1111, required_order=[0, 1, 2, 3]))
+    return cases
+
+
+def rounding_tie_cases():
+    """Origin rows whose exact sum lies halfway between two binary32 values,
+    with two negative products and a translation of positive sign."""
+    cases = []
+    box = [(0, 255), (0, 255), (0, 255)]
+    toward = [ONE, ONE, ONE]
+    cases.append(Case("origin row tie rounds down to even",
+                      record([box], matrix=itu.identity_matrix((ONE, 0, 0))),
+                      ray([bits(2.0 ** 24), MINUS_ONE, MINUS_ONE], toward)))
+    cases.append(Case("negative origin row tie rounds away to even",
+                      record([box], matrix=itu.identity_matrix((ONE, 0, 0))),
+                      ray([bits(-(2.0 ** 24 + 4)), MINUS_ONE, ONE], toward)))
+    summing = itu.identity_matrix()
+    summing[0] = [ONE, ONE, ONE, 0]
+    cases.append(Case("origin row tie from three products",
+                      record([box], matrix=summing),
+                      ray([bits(2.0 ** 24 + 4), MINUS_ONE, bits(-2.0)], toward)))
+    return cases
+
+
 def _matrix_with(*entries):
     matrix = itu.identity_matrix()
     for index in range(0, len(entries), 3):
@@ -373,4 +412,5 @@ def _with_reserved(record_value):
 
 def all_cases():
     return (reciprocal_rounding_cases() + flushed_reciprocal_cases() + zero_direction_cases()
-            + special_operand_cases() + order_cases() + scale_cases() + [flush_corner_case()])
+            + special_operand_cases() + order_cases() + scale_cases() + [flush_corner_case()]
+            + exit_plane_cases() + rounding_tie_cases())
