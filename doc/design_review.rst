@@ -5,7 +5,8 @@ The architecture plan was reviewed independently before design work began.
 Concrete cases were worked through it and its budgets recomputed, and each
 finding was shown with a failing case. The plan was fixed as below before the
 specification was written. The status column says whether the covering test
-or run exists. Planned means that it does not exist yet.
+or run exists and passes on the current RTL. Planned means that it does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ or run exists. Planned means that it does not exist yet.
      - Containment self-test of the reference model against exact rational
        arithmetic over random slabs. Both cases as directed vectors in the
        ``special`` set, run by the ``special`` bench run.
-     - planned
+     - passes: ``make model-selftest`` and the ``special`` run
    * - 2
      - A reciprocal that flushes to zero (``|d| > 2^126``) collapses the slab
        to [0, 0]. With o_x = -2^127, d_x = 2^127 and t_min = 0.5 the exact
@@ -39,7 +40,7 @@ or run exists. Planned means that it does not exist yet.
      - An axis whose reciprocal is zero takes the whole line.
      - Directed vector in the ``special`` set and the ``special`` bench run.
        Containment self-test of the model.
-     - planned
+     - passes: the ``special`` run and ``make model-selftest``
    * - 3
      - A zero direction component makes the slab always pass. With d' = (+0,
        +0, 1), o' = (200, 0.5, -1) and a child from 0 to 8 on each axis,
@@ -51,7 +52,7 @@ or run exists. Planned means that it does not exist yet.
        otherwise.
      - Directed vectors inside, outside and on a plane, with both signs of
        zero, in the ``special`` set and the ``special`` bench run.
-     - planned
+     - passes: the ``special`` run
    * - 4
      - An invalidate in mid-traffic gives stale or torn records. Ray A
        misses on index 7, software writes a new base and invalidates, and ray
@@ -67,7 +68,7 @@ or run exists. Planned means that it does not exist yet.
      - Protocol model of miss, fill, invalidate and replay (``make model``).
        The ``invalidate`` bench run, with base writes and invalidates over
        pending and locked lines.
-     - planned
+     - passes: ``make model`` (both models) and the ``invalidate`` run
    * - 5
      - Beats from before a core reset fill a new request. Ray A on index 5 is
        requested, a core reset clears the line states, ray B on another
@@ -84,7 +85,7 @@ or run exists. Planned means that it does not exist yet.
        the reset. The ``stale_beat`` bench run: beats for lines that are not
        pending, beats already received and beat number 3 are taken and
        dropped.
-     - planned
+     - passes: the ``core_reset`` and ``stale_beat`` runs
    * - 6
      - A registered handshake port takes a transfer on the edge at which its
        logic resets. ``rst_n`` falls 100 ps after an edge while
@@ -99,7 +100,7 @@ or run exists. Planned means that it does not exist yet.
      - The ``core_reset`` and ``apb_reset`` bench runs, each reset alone in
        mid-traffic, with assertions that no handshake completes while its
        domain is in reset and an access in the first cycle after each reset.
-     - planned
+     - passes: the ``core_reset`` and ``apb_reset`` runs
    * - 7
      - A core reset alone clears the record base and reopens the ray port at
        once. For about 20 cycles rays are fetched from base 0, and the wrong
@@ -109,7 +110,7 @@ or run exists. Planned means that it does not exist yet.
        RECORD_BASE has been written.
      - The ``core_reset`` bench run: rays offered after the reset are held
        until the base write and then served from the right records.
-     - planned
+     - passes: the ``core_reset`` run
    * - 8
      - Stages that end on a bare SRAM output are shorter than half the
        period. The SRAM read data at SS with a 10% derate arrives 240 ps
@@ -124,7 +125,7 @@ or run exists. Planned means that it does not exist yet.
      - Stage-delay report on the placed and routed design, each stage
        between 471.5 and 943 ps at SS. Paths through the SRAMs rest on the
        kit's typical-only SRAM model and are estimates.
-     - planned
+     - planned: needs the routed design
    * - 9
      - Balancing all scan chains to within one flop ties the ``clk`` chains
        to the ``pclk`` domain of about 85 flops, which needs about 100
@@ -134,7 +135,7 @@ or run exists. Planned means that it does not exist yet.
        chain, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
      - Scan shift simulation through each chain. The CI floorplan and scan
        check of chain count and lengths.
-     - planned
+     - chain count and lengths pass in ``make check-floorplan``; the shift simulation is planned
    * - 10
      - The record SRAM row and the bus band do not fit as sketched. Three
        record SRAMs with their channels need 133.75 um and cannot sit west of
@@ -147,7 +148,7 @@ or run exists. Planned means that it does not exist yet.
        14 um from it.
      - Floorplan run and its picture. The CI floorplan check of pin sides,
        keep-outs and macro orientation.
-     - planned
+     - passes: run ``placed_timing`` and ``make check-floorplan``
    * - 11
      - The latency budget was optimistic. The plan's sum was 28 cycles, not
        27, and with the depths expected at SS (dot product 6, reciprocal 8,
@@ -155,10 +156,12 @@ or run exists. Planned means that it does not exist yet.
      - medium
      - The budget is restated at 34 cycles. The dot product and the
        reciprocal are designed first and their depths fixed before the rest,
-       and the retirement bypass saves a cycle.
+       and the retirement bypass saves a cycle. Synthesis at SS then set the
+       depths at 7 (dot product), 9 (reciprocal), 3 (offset) and 5 (plane
+       unit), for a hit latency of 35 cycles.
      - The ``hit_latency`` bench run (at most 38 cycles). Placed timing at SS
        within 5% of the period before the pipeline depths are frozen.
-     - planned
+     - passes: 35 cycles in ``hit_latency``, placed WNS +41.5 ps (run ``placed_timing``)
 
 The review also worked through these cases without finding a fault: macro
 area (7,956 um2) and core size, port budgets after uncertainty and setup,
