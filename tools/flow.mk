@@ -3,6 +3,7 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
@@ -56,8 +57,32 @@ $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_BUILD)/4_grid.odb,design s
 $(eval $(call flow_stage,6_place,place,$(FLOW_BUILD)/5_scan_swap.odb,design place routing,$(FLOW_SDC)))
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_BUILD)/6_place.odb,design scan,$(FLOW_SDC)))
 $(eval $(call flow_stage,8_detail,detail,$(FLOW_BUILD)/7_scan_stitch.odb,design repair routing,$(FLOW_SDC)))
+$(eval $(call flow_stage,9_cts,cts,$(FLOW_BUILD)/8_detail.odb,design repair routing cts,$(FLOW_SDC)))
+$(eval $(call flow_stage,10_groute,groute,$(FLOW_BUILD)/9_cts.odb,design repair routing cts groute,$(FLOW_SDC)))
+$(eval $(call flow_stage,11_route,route,$(FLOW_BUILD)/10_groute.odb,design routing,$(FLOW_SDC)))
+$(eval $(call flow_stage,12_fill,fill,$(FLOW_BUILD)/11_route.odb,design fill,))
+$(eval $(call flow_stage,13_eco,eco,$(FLOW_BUILD)/12_fill.odb,design repair routing fill eco,$(FLOW_SDC)))
 
-.PHONY: synth floorplan macros taps grid scan_swap place scan_stitch detail
+# Each corner and mode of a stage is timed in a session of its own, since
+# the layout tool gives a fast corner slow delays when several are loaded.
+FLOW_VIEWS = func_ss func_ff shift_ss shift_ff
+define flow_views
+$(FLOW_BUILD)/reports/$(1)_views.txt: $(FLOW_BUILD)/$(1).odb flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@for view in $$(FLOW_VIEWS); do \
+	  TIMING_STAGE=$(1) TIMING_MODE=$$$${view%_*} TIMING_CORNER=$$$${view#*_} \
+	    $$(LAYPNR) -exit flow/corner_timing.tcl > $$(FLOW_BUILD)/logs/$(1)_$$$$view.log 2>&1 \
+	    || { tail -20 $$(FLOW_BUILD)/logs/$(1)_$$$$view.log; exit 1; }; \
+	done
+	@for view in $$(FLOW_VIEWS); do \
+	  echo "$$$$view $$$$(grep -h '^worst slack\|^tns' $$(FLOW_BUILD)/reports/$(1)_$$$$view.txt | tr '\n' ' ')"; \
+	done | tee $$@
+endef
+$(eval $(call flow_views,9_cts))
+$(eval $(call flow_views,10_groute))
+$(eval $(call flow_views,11_route))
+$(eval $(call flow_views,13_eco))
+
+.PHONY: synth floorplan macros taps grid scan_swap place scan_stitch detail cts groute route fill eco final
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 macros: $(FLOW_BUILD)/2_macros.odb
@@ -67,6 +92,32 @@ scan_swap: $(FLOW_BUILD)/5_scan_swap.odb
 place: $(FLOW_BUILD)/6_place.odb
 scan_stitch: $(FLOW_BUILD)/7_scan_stitch.odb
 detail: $(FLOW_BUILD)/8_detail.odb
+cts: $(FLOW_BUILD)/9_cts.odb $(FLOW_BUILD)/reports/9_cts_views.txt
+groute: $(FLOW_BUILD)/10_groute.odb $(FLOW_BUILD)/reports/10_groute_views.txt
+route: $(FLOW_BUILD)/11_route.odb $(FLOW_BUILD)/reports/11_route_views.txt
+fill: $(FLOW_BUILD)/12_fill.odb
+eco: $(FLOW_BUILD)/13_eco.odb $(FLOW_BUILD)/reports/13_eco_views.txt
+
+# final views for sign-off: DEF and netlist of the ECO stage, and a GDS
+# streamed by KLayout from that DEF with the kit's cell layouts
+FLOW_FINAL = $(FLOW_BUILD)/final
+final: $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_BUILD)/pictures/routed.png
+
+$(FLOW_FINAL)/$(FLOW_TOP).def: $(FLOW_BUILD)/13_eco.odb
+	@mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_BUILD)/13_eco.def $@
+	cp $(FLOW_BUILD)/13_eco.v $(FLOW_FINAL)/$(FLOW_TOP).v
+
+$(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_FINAL)/$(FLOW_TOP).def flow/stream.py
+	$(KLAYOUT_PYTHON) flow/stream.py $< $@ --platform $(FLOW_HOME)/platforms/asap7 --macros fakeram7_64x256 fakeram7_64x28 \
+	  > $(FLOW_BUILD)/logs/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/stream.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/stream.log
+
+$(FLOW_BUILD)/pictures/routed.png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/picture_routed.log; exit 1; }
 
 # Each fault, planted in a copy of one stage's input, must stop that stage
 # with the message that names it.
