@@ -192,26 +192,90 @@ patterns.
 Hand-off
 --------
 
-The Makefile builds these views from the routed design.
+``make handoff`` builds the views from the routed database of the ECO
+stage and writes them to ``build/handoff``. One layout tool session writes
+the abstract, the netlist, the constraints, and the parasitics and timing
+view at SS. A second session writes the parasitics and timing view at FF.
 
-=====================  ==========================================================
-view                   contents
-=====================  ==========================================================
-GDS                    layout of the macro with the standard cells merged in
-LEF                    outline, pins, supply straps and routing blockages
-netlist                routed Verilog netlist with scan chains
-Liberty                timing models at SS (0.63 V, 100 C) and FF
-SPEF                   parasitics of the routed design
-SDC                    constraints for the ``func`` and ``shift`` modes
-stage-delay report     worst path of every pipeline stage at SS, each between
-                       471.5 and 943 ps
-fanout report          sinks of each datapath register, at most 24
-=====================  ==========================================================
+=========================  ====================================================
+file                       contents
+=========================  ====================================================
+``solleret_itu.gds``       layout of the macro with the standard cells merged in
+``solleret_itu.lef``       outline, signal pins, VDD and VSS pins on M8 and
+                           M9, and obstructions over the whole outline on M1
+                           to M7
+``solleret_itu.v``         routed netlist with scan chains
+``solleret_itu_ss.lib``    timing view at SS (0.63 V, 100 C)
+``solleret_itu_ff.lib``    timing view at FF (0.77 V, 0 C)
+``solleret_itu_ss.spef``   parasitics of the routed design, SS session
+``solleret_itu_ff.spef``   parasitics of the routed design, FF session
+``solleret_itu.sdc``       functional constraints as the timing views saw them
+``stage_delays.txt``       worst path of every pipeline stage at SS, each
+                           between 471.5 and 943 ps
+``fanout.txt``             sinks of each datapath register, at most 24
+=========================  ====================================================
+
+Each timing view is written in a session that has its own corner loaded
+alone, because with both corners loaded the fast view was seen to take the
+slow clock-to-output. The views are written from the functional constraints
+with the ``set_driving_cell`` line removed, because the model writer adds
+the clock port's driving cell to every arc. The SDC in the hand-off is the
+layout tool's copy of those constraints, so the input driver that the block was
+closed with (``BUFx2_ASAP7_75t_L``) is not in it. Path exceptions with
+``-to`` are left out of the views by the model writer. They cover only the
+clock crossings inside the block, which no arc of the views passes. The
+shift mode has no timing view and no SDC in the hand-off.
+
+The kit has one set of extraction rules, so both SPEF files carry the same
+wire values, and they differ only in rounding. The stage-delay report is
+timed on the SS parasitics, and the fan-out report is read from the
+hand-off netlist.
+
+``make check-views`` compares the views with each other. The LEF pins must
+equal the netlist ports with the same directions, the signal pins must lie
+on M1 to M7 and the supply pins on M8 and M9, and M1 to M7 must be the only
+obstructed layers. Both Liberty views must hold the netlist ports with the
+same directions, mark ``clk`` and ``pclk`` as clocks, and give every output
+a smaller clock-to-output at FF than at SS. Clock-to-output is read from the
+late arcs at 10 fF and the smallest clock transition of each table.
+``make check-views-fails`` runs the check on five bad copies (an output pin
+turned into an input, VDD moved to M7, ``pclk`` not marked as a clock, a
+renamed pin in the FF view, and the SS view given as the FF view) and fails
+unless each is rejected with the rule that it breaks.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The delivered views come from the routed ECO database of the run named
+"port buffers" in the table of runs, with ``DOT_UNITS`` = 1. That database
+was built from a working tree on commit ``ab92166``, in which the layout
+scripts from the clock tree on were not yet committed.
+
+=====================================  =================================
+item                                   value
+=====================================  =================================
+die size                               230.04 x 153.36 um
+signal pins                            1,578 (M4 284, M5 506, M6 284,
+                                       M7 504)
+supply pins                            VDD and VSS, on M8 and M9
+LEF size                               247,652 bytes
+``clk`` to output, worst, SS           534.4 ps (``ray_ready``)
+``clk`` to output, worst, FF           310.7 ps (``ray_ready``)
+``pclk`` to output, worst, SS          209.5 ps (``apb_pready``)
+``pclk`` to output, worst, FF          109.7 ps (``apb_pready``)
+stage delays                           pass, 29 stages within 471.5 to
+                                       943 ps
+largest fan-out                        24 sinks, pass
+view check                             pass, and fails on all five bad
+                                       copies
+=====================================  =================================
+
+These views have not passed sign-off. A whole sign-off run on the same
+database was still in progress when they were written, and the README
+states the status.
 
 The kit provides only abstract views of its SRAM macros (LEF, and Liberty at
 one typical corner of 1.0 V and 25 C), so the GDS contains no layout for
 them, and timing figures through an SRAM at SS or FF are estimates.
 The netlist instantiates ``fakeram7_64x256`` and ``fakeram7_64x28``, for
-which the repository holds behavioural models for simulation. The README
-states whether the delivered views have passed sign-off and lists any
-check that has not.
+which the repository holds behavioural models for simulation.

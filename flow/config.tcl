@@ -81,3 +81,33 @@ set place(bus_region_height) 12.0
 # detailed placement and repair
 set repair(setup_margin) 0
 set repair(max_utilization) 80
+
+# clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(small_buffer) BUFx4_ASAP7_75t_L
+set cts(port_buffer) BUFx2_ASAP7_75t_L
+# Port registers must stay within 30 ps of the mean arrival, so the builder
+# may spend no more than that on skew.
+set cts(max_skew) 30
+set cts(max_slew) 60
+set cts(wire_layer) M5
+# The router keeps no double width on ASAP7 (the cuts below would have to
+# grow with the metal), and such a rule was written as plain tapered wire
+# without its spacing, so clock wires take double spacing alone.
+set cts(ndr) {clock_spaced 1 2}
+set cts(macro_clock_pin) clk
+set cts(hold_margin) 10
+
+# global routing
+# the platform's own share of each signal layer kept back for the router
+set groute(adjustment) 0.25
+
+# fill
+# plain fillers alone, because decap cells placed after routing can break
+# spacing to the wires
+set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# routed design ECO
+# The ECO repairs only when the extracted slack is under these margins.
+set eco(setup_margin) 0
+set eco(hold_margin) 5

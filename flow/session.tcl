@@ -18,15 +18,32 @@ proc hook {name} {
     }
 }
 
-# slow corner
-foreach vt $design(vts) {
-    foreach pattern {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
-                     SEQ_%sVT_SS_nldm_220123.lib SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt]
-    }
+# corners
+# A stage that repairs hold sets corners to {ss ff} before sourcing this
+# file, and a report of one corner sets it alone, because with several
+# corners loaded a fast view can take slow delays.
+if {![info exists corners]} {
+    set corners ss
 }
-foreach macro $design(macros) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set where {}
+    if {[llength $corners] > 1} {
+        set where [list -corner $corner]
+    }
+    set code [string toupper $corner]
+    foreach vt $design(vts) {
+        foreach pattern {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                         SEQ_%sVT_%s_nldm_220123.lib SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+            read_liberty {*}$where $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $code]
+        }
+    }
+    # the fakeram macros have one typical view, which serves every corner
+    foreach macro $design(macros) {
+        read_liberty {*}$where $platform/lib/NLDM/$macro.lib
+    }
 }
 
 set_dont_use $design(dont_use)
@@ -145,5 +162,41 @@ proc check_macros {} {
     }
     if {![llength $boxes]} {
         error "the design has no macro"
+    }
+}
+
+# slack at each loaded corner, then the worst paths and the limits
+proc report_stage {name} {
+    global reports corners
+    set file $reports/${name}_slack.txt
+    report_tns > $file
+    foreach corner $corners {
+        foreach delay {max min} {
+            set handle [open $file a]
+            puts $handle "$corner $delay"
+            close $handle
+            report_checks -path_delay $delay -corner $corner -format slack_only -digits 1 >> $file
+        }
+    }
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/${name}_paths.txt
+    foreach corner $corners {
+        report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/${name}_hold_paths_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_limits.txt
+    report_design_area > $reports/${name}_area.txt
+}
+
+# The timer takes extracted wires through a SPEF file, read once for each
+# loaded corner.
+proc extract_wires {name} {
+    global build platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $build/$name.spef
+        }
+    } else {
+        read_spef $build/$name.spef
     }
 }

@@ -1,12 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at SS, in the functional
-mode. Slack is from the layout tool's own timing of the placed design with
-ideal clocks, OCV derates and uncertainty, so hold before the clock tree is
-only indicative. Overflow is the global placer's final density overflow.
-There is no DRC count before routing. Area is the design area, macros
-included. A record in this folder tells what each run decided.
+Each row is one run of the flow on the full design, in the functional
+mode. Setup slack is at SS. Up to detailed placement it is from the layout
+tool's own timing with ideal clocks, OCV derates and uncertainty, so hold
+there is only indicative. From the clock tree on, clocks are propagated and
+hold is the worst of SS and FF. After the tree each corner is timed alone on
+placement wires, at global routing both corners are timed together on the
+global routes, and from detailed routing on each corner alone on extracted
+wires. Overflow is the global placer's density overflow up to detailed
+placement, and the global router's overflow against the tracks after it.
+DRC is the router's count. Area is the design area, macros included. A
+record in this folder tells what each run decided.
 
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
 run                    stage reached    WNS (ps)  TNS      hold      overflow  DRC    area um2   record
@@ -19,4 +24,12 @@ grid without M7        power grid       n/a       n/a      n/a       n/a       n
 scan drivers unplaced  detailed place   +42.7     0        -8.6      0.099     n/a    n/a        ``scan_out_driver``
 bus flops free         detailed place   +44.7     0        -8.6      0.099     n/a    18,703     ``bus_stage_regions``
 placed                 detailed place   +41.5     0        -8.1      0.096     n/a    18,874     ``placed_timing``
+tree, first            clock tree       +19.4     0        +1.0      n/a       n/a    19,672     ``clock_tree``
+routed, no wires       detailed route   +72.6     0        -47.2     0         0      19,672     ``routed_parasitics``
+routed, extracted      routed ECO       +22.7     0        +4.9      0         0      19,672     ``routed_parasitics``
+port buffers           clock tree       +17.1     0        +1.9      n/a       n/a    20,049     ``port_buffers``
+port buffers           global route     +31.8     0        +10.1     0         n/a    20,154     ``port_buffers``
+port buffers           routed ECO       +25.1     0        +10.0     0         0      20,154     ``port_buffers``
+port buffers kept      routed ECO       +21.5     0        +9.6      0         0      20,055     ``signoff_full``
+small SRAM straps      power grid       n/a       n/a      n/a       n/a       n/a    n/a        ``signoff_full``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
