@@ -230,16 +230,17 @@ module ray_datapath #(
     end
   end
 
-  // store: limits, tag, slot and child mask at start, then the origin and
-  // inverse rows as they come out
-  logic [31:0] store_t_min [ENTRIES];
-  logic [31:0] store_t_max [ENTRIES];
-  logic [11:0] store_tag [ENTRIES];
-  logic [5:0]  store_slot [ENTRIES];
-  logic [3:0]  store_child_valid [ENTRIES];
-  logic [31:0] store_origin [ENTRIES][3];
-  logic [31:0] store_inverse [ENTRIES][3];
-  logic [215:0] store_planes [PLANE_ENTRIES];
+  // Store: limits, tag, slot and child mask at start, then the origin and
+  // inverse rows as they come out. The entries are packed so that no memory
+  // is inferred, because each entry is written under separate gated clocks.
+  logic [ENTRIES-1:0][31:0]       store_t_min;
+  logic [ENTRIES-1:0][31:0]       store_t_max;
+  logic [ENTRIES-1:0][11:0]       store_tag;
+  logic [ENTRIES-1:0][5:0]        store_slot;
+  logic [ENTRIES-1:0][3:0]        store_child_valid;
+  logic [ENTRIES-1:0][2:0][31:0]  store_origin;
+  logic [ENTRIES-1:0][2:0][31:0]  store_inverse;
+  logic [PLANE_ENTRIES-1:0][215:0] store_planes;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_store
     logic ray_clk;

@@ -15,12 +15,8 @@ module reciprocal (
   localparam int STAGES = 8;
   localparam int STEPS = 3;
 
-  typedef struct packed {
-    logic [26:0] sum;
-    logic [26:0] carry;
-    logic [24:0] quotient;
-    logic [24:0] quotient_minus;
-  } residual_t;
+  // residual fields, from the top: sum, carry, quotient, quotient_minus
+  localparam int RESIDUAL = 2 * 27 + 2 * 25;
 
   // special results
   localparam int NAN = 3;
@@ -28,34 +24,40 @@ module reciprocal (
   localparam int ZERO = 1;
   localparam int EXACT = 0;
 
-  function automatic residual_t srt_step(residual_t value, logic [26:0] divisor);
-    residual_t   next;
+  function automatic logic [RESIDUAL-1:0] srt_step(input logic [RESIDUAL-1:0] value, input logic [26:0] divisor);
     logic [26:0] sum;
     logic [26:0] carry;
+    logic [24:0] quotient;
+    logic [24:0] quotient_minus;
     logic [3:0]  estimate;
     logic        plus;
     logic        minus;
     logic        nought;
     logic [26:0] addend;
-    sum = {value.sum[25:0], 1'b0};
-    carry = {value.carry[25:0], 1'b0};
+    logic [26:0] next_sum;
+    logic [26:0] next_carry;
+    logic [24:0] next_quotient;
+    logic [24:0] next_quotient_minus;
+    {sum, carry, quotient, quotient_minus} = value;
+    sum = {sum[25:0], 1'b0};
+    carry = {carry[25:0], 1'b0};
     estimate = sum[26:23] + carry[26:23];
     plus = !estimate[3];
     nought = estimate == 4'b1111;
     minus = estimate[3] & !nought;
     addend = (~divisor & {27{plus}}) | (divisor & {27{minus}});
-    next.sum = sum ^ carry ^ addend;
-    next.carry = {(sum[25:0] & carry[25:0]) | (sum[25:0] & addend[25:0]) | (carry[25:0] & addend[25:0]), plus};
-    next.quotient = {(value.quotient[23:0] & {24{!minus}}) | (value.quotient_minus[23:0] & {24{minus}}), plus | minus};
-    next.quotient_minus = {(value.quotient[23:0] & {24{plus}}) | (value.quotient_minus[23:0] & {24{!plus}}), nought};
-    return next;
+    next_sum = sum ^ carry ^ addend;
+    next_carry = {(sum[25:0] & carry[25:0]) | (sum[25:0] & addend[25:0]) | (carry[25:0] & addend[25:0]), plus};
+    next_quotient = {(quotient[23:0] & {24{!minus}}) | (quotient_minus[23:0] & {24{minus}}), plus | minus};
+    next_quotient_minus = {(quotient[23:0] & {24{plus}}) | (quotient_minus[23:0] & {24{!plus}}), nought};
+    srt_step = {next_sum, next_carry, next_quotient, next_quotient_minus};
   endfunction
 
   // unpack and first steps
-  residual_t   first;
-  logic [26:0] divisor;
-  logic [8:0]  exponent;
-  logic [3:0]  special;
+  logic [RESIDUAL-1:0] first;
+  logic [26:0]         divisor;
+  logic [8:0]          exponent;
+  logic [3:0]          special;
 
   always_comb begin
     logic zero;
@@ -68,23 +70,21 @@ module reciprocal (
     special[ZERO] = all_ones;
     special[EXACT] = d[22:0] == 23'd0;
     exponent = 9'd253 + {8'd0, special[EXACT]} - {1'b0, d[30:23]};
-    first.sum = ~divisor;
-    first.carry = 27'h1000001;
-    first.quotient = 25'd1;
-    first.quotient_minus = 25'd0;
+    first = {~divisor, 27'h1000001, 25'd1, 25'd0};
     for (int step = 0; step < STEPS - 1; step++) begin
       first = srt_step(first, divisor);
     end
   end
 
-  // stage registers
-  logic        stage_valid [1:STAGES];
-  logic        stage_clk [1:STAGES];
-  residual_t   stage_residual [1:STAGES];
-  logic [22:0] stage_fraction [1:STAGES];
-  logic        stage_sign [1:STAGES];
-  logic [8:0]  stage_exponent [1:STAGES];
-  logic [3:0]  stage_special [1:STAGES];
+  // Stage registers. They are packed so that no memory is inferred, because
+  // each stage is written under its own gated clock.
+  logic [STAGES:1]               stage_valid;
+  logic [STAGES:1]               stage_clk;
+  logic [STAGES:1][RESIDUAL-1:0] stage_residual;
+  logic [STAGES:1][22:0]         stage_fraction;
+  logic [STAGES:1]               stage_sign;
+  logic [STAGES:1][8:0]          stage_exponent;
+  logic [STAGES:1][3:0]          stage_special;
 
   clock_gate u_gate1 (
     .clk(clk),
@@ -112,7 +112,7 @@ module reciprocal (
 
   // steps
   for (genvar stage = 2; stage <= STAGES; stage++) begin : gen_stage
-    residual_t stepped;
+    logic [RESIDUAL-1:0] stepped;
 
     always_comb begin
       stepped = stage_residual[stage - 1];
@@ -150,14 +150,17 @@ module reciprocal (
   logic [31:0] packed_result;
 
   always_comb begin
-    residual_t   last;
+    logic [26:0] last_sum;
+    logic [26:0] last_carry;
+    logic [24:0] last_quotient;
+    logic [24:0] last_quotient_minus;
     logic [26:0] remainder;
     logic [24:0] quotient;
     logic [23:0] rounded;
     logic        flush;
-    last = srt_step(stage_residual[STAGES], {4'b0001, stage_fraction[STAGES]});
-    remainder = last.sum + last.carry;
-    quotient = (last.quotient & {25{!remainder[26]}}) | (last.quotient_minus & {25{remainder[26]}});
+    {last_sum, last_carry, last_quotient, last_quotient_minus} = srt_step(stage_residual[STAGES], {4'b0001, stage_fraction[STAGES]});
+    remainder = last_sum + last_carry;
+    quotient = (last_quotient & {25{!remainder[26]}}) | (last_quotient_minus & {25{remainder[26]}});
     // 2^48 / M is never a whole number here, so the sticky bit is always set
     // and the guard bit alone decides; the sum cannot carry out of 24 bits
     rounded = quotient[24:1] + {23'd0, quotient[0]};

@@ -58,8 +58,26 @@ OTHERS = [
 ]
 
 
+# The reciprocal's stage registers are packed [stage][bit] vectors, which
+# synthesis names by flat bit. Widths as in the RTL, one stage per row.
+RECIPROCAL_STAGES = 8
+RECIPROCAL_WIDTHS = {"stage_residual": 104, "stage_fraction": 23, "stage_exponent": 9, "stage_special": 4}
+FLAT = re.compile(RECIPROCAL + r"(?P<field>stage_[a-z]+)\[(?P<bit>\d+)\]$")
+
+
+def unflatten(name):
+    match = FLAT.match(name)
+    if not match or match["field"] not in RECIPROCAL_WIDTHS:
+        return name
+    width = RECIPROCAL_WIDTHS[match["field"]]
+    bit = int(match["bit"])
+    if bit >= RECIPROCAL_STAGES * width:
+        raise ValueError(f"{name} lies beyond {RECIPROCAL_STAGES} stages of {width} bits")
+    return f"{name[:match.start('bit') - 1]}[{bit // width + 1}][{bit % width}]"
+
+
 def clean(name):
-    return re.sub(r"\$.*$", "", name.replace("\\", "")).removesuffix(".u_cell")
+    return unflatten(re.sub(r"\$.*$", "", name.replace("\\", "")).removesuffix(".u_cell"))
 
 
 def main():
