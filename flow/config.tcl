@@ -42,21 +42,29 @@ set taps(distance) 25
 set grid(power_pins) {^VDD$}
 set grid(ground_pins) {^VSS$}
 set grid(rail_width) 0.018
-set grid(m5_width) 0.12
+# M5 takes only the widths that the kit lists, and 0.216 um is the next above 0.12
+set grid(m5_width) 0.216
 set grid(m5_pitch) 10.8
 set grid(m6_width) 0.288
 set grid(m6_pitch) 10.8
-# pdngen builds no via stack from M6 to M8, so sparse M7 straps join them
+# pdngen builds no via stack from M6 to M8, so M7 straps join them. At 10.8 um
+# each 64x28 SRAM has an M7 strap of either net above it.
 set grid(m7_width) 0.544
-set grid(m7_pitch) 21.6
+set grid(m7_pitch) 10.8
 set grid(m8_width) 1.6
-set grid(m8_pitch) 21.6
+set grid(m8_pitch) 10.8
 set grid(m9_width) 1.6
-set grid(m9_pitch) 21.6
+set grid(m9_pitch) 10.8
 # cut pitches that keep pdngen's via arrays inside the deck's V6 and V8 spacing
 set grid(m6_m7_cut_pitch) 0.078
 set grid(m8_m9_cut_pitch) 0.114
 set grid(pin_layers) {M8 M9}
+# straps over the 64x28 SRAMs
+set grid(small_macros) fakeram7_64x28
+set grid(small_m5_pitch) 2.16
+set grid(small_m5_offset) 1.08
+set grid(small_m6_pitch) 1.536
+set grid(small_m6_offset) 0.384
 
 # routing
 set routing(signal) M2-M7

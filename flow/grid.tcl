@@ -27,6 +27,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid(m8_m9_cut_pitch)
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macros(halo)
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# A 64x28 SRAM is only 6 um tall, and the core straps cross it once on M5 and
+# once on M6, which left its whole current to a single via stack. Its own
+# straps put several vias on every M4 bar and meet the M7 straps of both
+# nets above the macro.
+define_pdn_grid -name small_memories -voltage_domains CORE -macro -cells $grid(small_macros) -halo $macros(halo)
+add_pdn_stripe -grid small_memories -layer M5 -width $grid(m5_width) -pitch $grid(small_m5_pitch) -offset $grid(small_m5_offset)
+add_pdn_stripe -grid small_memories -layer M6 -width $grid(m6_width) -pitch $grid(small_m6_pitch) -offset $grid(small_m6_offset)
+add_pdn_connect -grid small_memories -layers {M4 M5}
+add_pdn_connect -grid small_memories -layers {M5 M6}
+add_pdn_connect -grid small_memories -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch)
+
 pdngen
 
 # every supply pin on its net, and each net in one piece

@@ -42,8 +42,8 @@ FF       +260.4 ps       +9.8 ps
 =======  ==============  ==============
 
 Layout stage run times on 8 threads for the final layout: clock tree and
-repair 44 s, global routing 20 s, detailed routing 22 s, fill 3 s and the
-ECO 11 s. The GDS stream takes about 30 s.
+repair 53 s, global routing 20 s, detailed routing 27 s, fill 4 s and the
+ECO 13 s. The GDS stream takes about 30 s.
 
 Port buffers
 ------------
@@ -109,3 +109,30 @@ The timing audit, which sign-off runs at SS in each mode, works through the
 1,573 ports one at a time. In the first run it took about 4 s a port before
 the parasitics were read and about 9 s after, which is some five hours for
 the whole block, and it had not finished when the run was stopped.
+
+Second run
+----------
+
+The second whole run reads the layout with the port buffers kept. After 27
+minutes it had printed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1426 s
+   PASS  slack        42 of 42 items passed, 1429 s
+   FAIL  ir           0 of 2 items passed, 1556 s
+           fail drop/VDD: 9.2423 % (at most 3), 64.7 mV at u_stash_tag.u_macro (9.475, 99.504)
+           fail drop/VSS: 6.7283 % (at most 3), 47.1 mV at u_reorder_flags.u_macro (220.565, 99.12)
+
+with lock, size, structure, placement, design, grid, equiv, crossings, lvs,
+bench, coverage, macros, power, parasitics and corners passed, and rtl in
+error as before. DRC, routing, gatesim, mutants and the timing audit were
+still running, so the clock checks and the record are not judged yet.
+
+=======  ==============  ==============
+corner   setup           hold
+=======  ==============  ==============
+SS       +30.7 ps        +25.6 ps
+TT       +196.4 ps       +15.2 ps
+FF       +253.2 ps       +9.4 ps
+=======  ==============  ==============

@@ -32,4 +32,6 @@ port buffers           global route     +31.8     0        +10.1     0         n
 port buffers           routed ECO       +25.1     0        +10.0     0         0      20,154     ``port_buffers``
 port buffers kept      routed ECO       +21.5     0        +9.6      0         0      20,055     ``signoff_full``
 small SRAM straps      power grid       n/a       n/a      n/a       n/a       n/a    n/a        ``signoff_full``
+packed RTL arrays      routed ECO       +33.4     0        +9.7      0         0      20,216     ``signoff_full``
+small SRAM grid        routed ECO       +21.8     0        +8.8      0         0      20,332     ``ir_grid``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
