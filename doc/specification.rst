@@ -512,11 +512,27 @@ west to east, with pins alternating on M5 and M7. The first flop stage is
 held in a 12 um region at the south end of the band and the second at the
 north end.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps that reach the rails and the macros' M4 supply pins, sparse M7 straps
-(0.544 um every 21.6 um per net) because M6 cannot be joined to M8 directly,
-and M8 and M9 straps that are the block's supply pins.
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps
+(0.216 um) and M6 straps (0.288 um) every 10.8 um that reach the rails and
+the macros' M4 supply pins, M7 straps (0.544 um every 10.8 um per net)
+because M6 cannot be joined to M8 directly, and M8 and M9 straps (1.6 um
+every 10.8 um per net) that are the block's supply pins. Each 64x28 SRAM is
+6 um tall and would meet only one M5 and one M6 strap of the core grid, so
+it has a grid of its own: M5 straps every 2.16 um and M6 straps every 1.536
+um over its M4 supply bars, joined to M7 above it. Without it the static
+drop at these SRAMs was 9.3% on VDD and 6.7% on VSS (run ``ir_grid``).
 
 The scan flops form 16 chains of 832 or 833 flops on ``clk`` and one of 73
 flops on ``pclk``, stitched by location after the first global placement.
 The scan pins sit on the north edge in chain order.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8ab65c2, after the first whole sign-off run.
+That run asked for one RTL change, the packed store and stage arrays that
+the sign-off command's RTL reader needs. The stage-delay and fan-out reports
+of the routed design, the latency and the reset and crossing checks asked
+for none. Coverage of lines and branches is checked at every landing. Any
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.

@@ -139,3 +139,29 @@ Not checked
 * The hot spot in the north bus stage region (2.02% on VSS in the estimate)
   would need more M6 near the core's north edge. M6 is the most congested
   layer, so that was not tried.
+
+Sign-off result
+---------------
+
+The layout with the new grid, built from commit 9c594e5, was judged by the
+sign-off command with every check but those that wait for its timing audit
+(``build/signoff/layout``). The drop is now well inside the limit:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 8.53e-03 V   Percentage drop  : 1.22 %
+   VSS  Worstcase IR drop: 9.20e-03 V   Percentage drop  : 1.31 %
+   PASS  power        4 of 4 items passed, 1627 s
+   PASS  routing      6 of 6 items passed, 1856 s
+   PASS  gatesim      24 of 24 items passed, 1916 s
+
+=========  ==============  ==============
+rail       before          after
+=========  ==============  ==============
+VDD        9.26%           1.22%
+VSS        6.73%           1.31%
+=========  ==============  ==============
+
+The same run failed one fan-out item (a clock leaf with 25 loads, from the
+way the tree stage joins the SRAM clock pins) and could not prove 564
+registers in the rtl check. Both are listed in ``signoff/pending``.
