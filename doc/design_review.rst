@@ -125,7 +125,7 @@ exist yet.
      - Stage-delay report on the placed and routed design, each stage
        between 471.5 and 943 ps at SS. Paths through the SRAMs rest on the
        kit's typical-only SRAM model and are estimates.
-     - planned: needs the routed design
+     - passes: ``make checks`` on the routed design, 29 stages from 731.7 to 909.1 ps
    * - 9
      - Balancing all scan chains to within one flop ties the ``clk`` chains
        to the ``pclk`` domain of about 85 flops, which needs about 100
@@ -135,7 +135,7 @@ exist yet.
        chain, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
      - Scan shift simulation through each chain. The CI floorplan and scan
        check of chain count and lengths.
-     - chain count and lengths pass in ``make check-floorplan``; the shift simulation is planned
+     - passes: ``make check-floorplan`` and the scan shift simulation of ``make checks`` (17 chains)
    * - 10
      - The record SRAM row and the bus band do not fit as sketched. Three
        record SRAMs with their channels need 133.75 um and cannot sit west of
