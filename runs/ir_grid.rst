@@ -154,6 +154,7 @@ sign-off command with every check but those that wait for its timing audit
    PASS  power        4 of 4 items passed, 1627 s
    PASS  routing      6 of 6 items passed, 1856 s
    PASS  gatesim      24 of 24 items passed, 1916 s
+   PASS  drc          3 of 3 items passed, 2156 s
 
 =========  ==============  ==============
 rail       before          after
@@ -162,6 +163,7 @@ VDD        9.26%           1.22%
 VSS        6.73%           1.31%
 =========  ==============  ==============
 
-The same run failed one fan-out item (a clock leaf with 25 loads, from the
+The new via arrays of the small-SRAM grid pass the DRC deck. The same run
+failed one fan-out item (a clock leaf with 25 loads, from the
 way the tree stage joins the SRAM clock pins) and could not prove 564
 registers in the rtl check. Both are listed in ``signoff/pending``.

@@ -24,7 +24,7 @@ come from the layout tool's reports of run `ir_grid`, built from commit
 9c594e5, and from the sign-off command's run on that layout, which left out
 the checks that wait for its timing audit. In that run lock, size,
 structure, placement, grid, crossings, parasitics, slack, corners, lvs,
-equiv, macros, power, routing, gatesim and ir passed.
+equiv, macros, power, routing, gatesim, ir and drc passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ equiv, macros, power, routing, gatesim and ir passed.
 | die outline | 1.5:1, long side east-west | 230.04 x 153.36 um | `placed_timing` |
 | static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.22% (VDD), 1.31% (VSS); power 54 mW on the workload | sign-off `ir` and `power`, `ir_grid` |
 | size | about 52,000 cells planned | 65,186 cells at DOT_UNITS = 1 | `synthesis_dot_units` |
-| routing | M1 to M7, no DRC | 0 router violations, 0 global overflow against tracks | `ir_grid` |
+| routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 global overflow against tracks; sign-off `routing`, `drc` and `lvs` pass | `ir_grid` |
 | scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` |
 | arithmetic | bit-exact against the model | every unit and bench result exact | `make test` |
 
