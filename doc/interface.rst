@@ -90,6 +90,8 @@ its result is taken. With ``res_ready`` held low it therefore accepts exactly
 
 - while the core domain is in reset (see Reset);
 - after a core reset, until RECORD_BASE has been written;
+- while a write of RECORD_BASE waits for the rays already accepted to read
+  their records (see the register map);
 - while both input registers are full. This lasts while all 64 slots are
   taken, and for a single cycle when a second ray arrives while the first
   waits for the lookup port or the stash (see Requests that meet).
@@ -184,8 +186,9 @@ Every register lives in the core domain, so an access waits with
 ``apb_pready`` low while its request crosses into the core domain and the
 acknowledge crosses back. The number of wait states depends on the phase of
 the two clocks and can be larger when the previous access's handshake has not
-yet returned to idle. It is not fixed, and the master must accept any
-number. ``clk`` must run for an access to complete, except while the core
+yet returned to idle, and a write of RECORD_BASE also waits until every ray
+already accepted has read its record. It is not fixed, and the master must
+accept any number. ``clk`` must run for an access to complete, except while the core
 domain is in reset.
 
 An access takes effect in the core domain in a single core cycle, which

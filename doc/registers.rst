@@ -31,9 +31,13 @@ A write of any value, 0 included, sets BASE_VALID, which only a core reset
 clears. ``ray_ready`` stays low while BASE_VALID is 0, so software writes
 RECORD_BASE after every core reset before rays can be accepted.
 
-A base write changes the address of requests made after it, and lines that
-are already valid or pending keep their record. Software that moves the
-record table writes RECORD_BASE and then INVALIDATE.
+A base write is a barrier. The core domain holds ``ray_ready`` low and
+waits until every ray already accepted has read its record, then changes the
+base, sets BASE_VALID and invalidates every line in one core cycle, and only
+then completes the access. Rays accepted before the write use the old table
+and rays accepted after it the new one. The access therefore has as many wait
+states as the slowest outstanding fill needs. Software that moves the record
+table writes RECORD_BASE alone.
 
 Invalidate
 ----------

@@ -364,12 +364,28 @@ invalid. Rays looked up after that
 cycle see the new states. A stale line stays stale until it is complete and
 has no readers, and then turns invalid.
 
-A write of the record base takes effect for requests first presented on
-the L1 port after the write. A request already presented keeps its address.
-Lines that are valid or pending keep the record they have until an
-invalidate. A pending line that turns stale before its request is presented
-still presents it. Software that moves the record table writes the base and then
-invalidates.
+Base write
+~~~~~~~~~~
+
+A write of the record base is a barrier between two record tables. Every ray
+accepted before it reads its record from the old table, and every ray
+accepted after it from the new one, so a ray never sees a record of the
+other table, and no line of the old table survives the write.
+
+From the cycle in which the core domain takes up the base write, intake is
+held off (``ray_ready`` low, and the intake buffers take no new ray) and no
+acknowledge is given. The write waits until intake holds no ray and every
+slot is free or issued, which means that every accepted ray has read its
+record at issue. No line is then pending or has readers. In one core cycle
+the base takes the written value, the valid flag is set, every line turns
+invalid and the acknowledge is raised. Intake resumes after that cycle, and
+lookups from then on see only invalid lines.
+
+The wait lasts until the last parked ray's line has been filled and the ray
+issued, so it follows the L1's latency. Issue and retirement go on during
+the wait, and results still leave the unit. Software that moves the record
+table writes the base alone; an invalidate is neither needed nor harmful.
+An invalidate write keeps the rule above and does not wait.
 
 Issue
 ~~~~~
