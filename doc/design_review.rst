@@ -170,3 +170,69 @@ counts at one and two dot-product units, the slot and pointer scheme,
 retirement under back-pressure, out-of-order beats, starvation bounded by the
 64 slots, t_min above t_max, invalid children, an APB reset alone in
 mid-handshake, and the IR drop near the SRAMs.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked three more
+cases through it, on paper. Each case held for the plan as written. The
+cases were then run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 6 26 24 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 12
+     - A base write has no rule for rays already accepted. Index 5 is pending
+       for instance 5, and a ray for instance 69 waits for that line's lock.
+       Software writes a new base and invalidates. The waiting ray's line is
+       requested only after the lock clears, at the new base, so the ray is
+       transformed with record 69 of a table it was not accepted under.
+       Keeping the acceptance base instead would install an old record as a
+       valid line after the invalidate.
+     - high
+     - A base write is a barrier. It holds off intake until every accepted
+       ray has read its record, then changes the base, sets the valid flag
+       and invalidates every line in one core cycle, and only then
+       acknowledges.
+     - The ``base_barrier`` bench run, with the review's case and random
+       traffic across base writes. The protocol models' check that each ray
+       reads the table in force at its acceptance, and a variant with the
+       old rule that fails it.
+     - planned
+   * - 13
+     - A short core reset during an APB write. The request is up at the core
+       when a reset of about nine core cycles ends, before the APB side's
+       two-stage copy of the reset has risen. The core could perform the
+       write and set the valid flag while the APB side ends the access with
+       PSLVERR, and rays would then be fetched from a base written before
+       the reset.
+     - high
+     - None needed. The core domain holds its reset notice for 31 ``clk``
+       cycles after it leaves reset and answers any request in that time
+       with an error and no effect, so no access in progress at a core reset
+       takes effect after it, however short the reset.
+     - The ``short_reset`` bench run, with the review's timing and a sweep
+       of reset lengths and clock phases.
+     - planned
+   * - 14
+     - A negative offset below 2^-126 flushed to zero breaks the directed
+       rounding. With d = (2^124, 2^124, 0), o = (0.1875, 0, 1) and a child
+       over x 1 to 2 and y 0 to 0.875, the exact entry is 0.8125 and the exit
+       0.875 (in units of 2^-124). The x offset is -0.75 x 2^-126, and
+       flushed to zero it lifts the entry to just under 1, so the box is
+       missed.
+     - high
+     - Already in the specification (Offset): an offset below 2^-126 flushes
+       in its rounding direction, so this one becomes -2^-126 and the entry
+       is 0.75 less one ulp.
+     - Directed vector in the ``special`` set, the ``special`` bench run,
+       and the model self-test's offset flush corners, which the mutant that
+       flushes toward zero fails.
+     - passes: the ``special`` run and ``make model-selftest``

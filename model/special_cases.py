@@ -351,6 +351,17 @@ def flush_corner_case():
     return case
 
 
+def outward_flush_case():
+    """A negative offset of -0.75 x 2^-126 rounded down flushes to -2^-126.
+    Flushed to zero instead, the x entry would rise to just under 2^-124 and
+    pass the y exit at 0.875 x 2^-124, and the child would be missed."""
+    direction = bits(2.0 ** 124)
+    return Case("negative offset below 2^-126 flushed outward",
+                record([[(64, 128), (0, 56), FULL]], scales=(-6, -6, -6)),
+                ray([bits(0.1875), 0, bits(1.0)], [direction, direction, 0]),
+                required_hit=1, exact_hit=1)
+
+
 def exit_plane_cases():
     """Origins on an exit plane, where p r + off_up is an exact zero that
     steps up to +2^-126. Every child holds the same box, so that each plane
@@ -412,5 +423,5 @@ def _with_reserved(record_value):
 
 def all_cases():
     return (reciprocal_rounding_cases() + flushed_reciprocal_cases() + zero_direction_cases()
-            + special_operand_cases() + order_cases() + scale_cases() + [flush_corner_case()]
+            + special_operand_cases() + order_cases() + scale_cases() + [flush_corner_case(), outward_flush_case()]
             + exit_plane_cases() + rounding_tie_cases())

@@ -199,14 +199,14 @@ def run_directed(model, tally):
 
 
 def run_known_misses(model, tally, quiet=False):
-    """The offset flush corner. A flush of a tiny offset toward zero would
-    miss this child, which the exact ray hits near t = 2^-126."""
-    case = special_cases.flush_corner_case()
-    result = model.itu.evaluate(case.ray, case.record)
-    failures = list(containment_failures(case.ray, case.record, result))
-    tally.check(result.hit == case.exact_hit and not failures,
-                "%s: hit %x, exact hit %x, %s" % (case.name, result.hit, case.exact_hit,
-                                                  failures[:1]))
+    """The offset flush corners. A flush of a tiny offset toward zero would
+    miss these children, which the exact rays hit."""
+    for case in (special_cases.flush_corner_case(), special_cases.outward_flush_case()):
+        result = model.itu.evaluate(case.ray, case.record)
+        failures = list(containment_failures(case.ray, case.record, result))
+        tally.check(result.hit == case.exact_hit and not failures,
+                    "%s: hit %x, exact hit %x, %s" % (case.name, result.hit, case.exact_hit,
+                                                      failures[:1]))
 
 
 # arithmetic against the plain reference
