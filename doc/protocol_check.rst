@@ -7,7 +7,9 @@ are kept in ``formal/`` and run with ``make model``, outside CI. This section
 states the rules that the models had to fix where the sections Lookup,
 Requests and fills, Invalidate, Issue, Memory access priority and Retirement
 leave them open, and the cases in which the rules as first written fail. The
-RTL and the testbench follow the rules given here.
+RTL and the testbench follow the rules given here. The base write rules (5
+and 12) were checked later, when a base write was made a barrier between
+two record tables (section Base write).
 
 Models
 ------
@@ -15,10 +17,11 @@ Models
 The message model treats the unit, the L1 and software as processes that
 exchange one message per step, in any order: ray arrival with its lookup, a
 retry, a line request, a response beat, an issue, retirement, an invalidate,
-a base write and a core reset. Beats come in any order and interleave
-between lines. The L1 returns the record of the address that was requested,
-tagged with the instance and with the base in force when the request was
-sent, and on a core reset it drops every request still queued.
+a base write, its completion and a core reset. Beats come in any order and
+interleave between lines. The L1 returns the record of the address that was
+requested, tagged with the instance and with the base in force when the
+request was sent, and on a core reset it drops every request still queued.
+Each ray carries the base in force when it was accepted.
 
 The pipeline model steps the unit one clock cycle per rule. Each cycle it
 updates the line table, the slot table, the retry choice, the request, the
@@ -27,7 +30,9 @@ spacing, the datapath, the box test's result write, the reorder read, the
 output register and the result port, all from the state at the start of the
 cycle. The environment chooses in every cycle whether a ray is offered and
 for which instance, whether a beat arrives and for which line, whether an
-invalidate takes effect and whether ``res_ready`` is high.
+invalidate takes effect and whether ``res_ready`` is high. A base write is
+taken up between two cycles and holds the ray port from the next cycle on.
+Rays, request and fill carry the base as in the message model.
 
 =====================  ==================  ==================
 size                   message model       pipeline model
@@ -36,7 +41,7 @@ slots                  3                   3
 cache lines            2                   2
 instances per index    2                   2
 beats per line         3, any order        3, in order
-record tables (base)   2                   1
+record tables (base)   2                   2
 issue spacing          none                3 cycles
 issue to box test      none                4 cycles
 core reset             yes, separate run   no
@@ -50,24 +55,30 @@ Both models check the same properties:
   while its fill is incomplete, and no second request for a line is sent
   while beats of the first can still arrive.
 - Data: at issue a ray reads all three beats of its own instance, written by
-  one fill and taken from one record table. A ray accepted after an
-  invalidate that follows the last base write reads the table at that base.
-  In the pipeline model the ray's stash entry is written before issue reads
-  it.
+  one fill. A ray that is ready to issue finds the beats of its line taken
+  from the table in force when the ray was accepted (invariant "ready rays
+  find the table they were accepted under"). Every beat written into a line
+  that is not invalid comes from the table in force now, so no line of an
+  older table survives a base write (invariant "lines in use hold the
+  current table"). In the pipeline model the ray's stash entry is written
+  before issue reads it.
 - Order: results leave in arrival order, each exactly once, and the output
   register is only loaded with a slot that is done and has not yet left.
-- Progress: every ray retires. The message model states this as a liveness
-  property (from every reachable state a state with no ray in flight can be
-  reached). The pipeline model checks that from every reachable state a
-  quiet environment (no new rays, no invalidate, ``res_ready`` high, beats
-  sent as soon as the unit takes them) empties the unit, and reports any
-  cycle that changes nothing before it is empty as a deadlock.
+- Progress: every ray retires and every base write completes. The message
+  model states this as a liveness property (from every reachable state a
+  state with no ray in flight and no base write waiting can be reached).
+  The pipeline model checks that from every reachable state a quiet
+  environment (no new rays, no register writes, ``res_ready`` high, beats
+  sent as soon as the unit takes them) empties the unit and completes a
+  waiting base write, and reports any cycle that changes nothing before
+  that as a deadlock.
 
 Cover properties make each run fail if it never reaches a stale line that
 serves a ray, a ray waiting behind a stale or locked line, two fills at
 once, a fill write or stash write held by the issue read, a retry meeting
-intake at the lookup port, a reorder read with a result behind it, or two
-rays in the datapath.
+intake at the lookup port, a reorder read with a result behind it, two
+rays in the datapath, a base write waiting for a fill, for a ray parked
+behind a fill, or (pipeline model) for a ray in the input register.
 
 Rules fixed by the check
 ------------------------
@@ -81,10 +92,13 @@ The following rules complete the sections named above.
 #. A line that turns stale before its request is sent still sends it, once.
 #. The request address is formed from the base in force in the cycle in
    which the request is first offered, and it is held until the L1 takes it.
-   A base write in that cycle or later applies to the next request.
-#. A ray in flight when the base changes may read either table. Only rays
-   accepted after an invalidate that follows the last base write are bound
-   to the new table. Every ray reads its three beats from one table.
+   Because of rule 5, no request is outstanding when the base changes.
+#. A base write completes in the first cycle that starts with the input
+   register empty and no slot in wait_fill, wait_lock or ready. A done slot
+   has read its record, so results held by ``res_ready`` do not hold the
+   write. The test is made on the slots and not on the line table: a ray
+   parked in wait_lock is no reader, and a line table with no lock does not
+   mean that every accepted ray has read its record.
 #. All lookups, the retry choice, the issue choice and the fill's test for a
    pending line read the tables as they stood at the start of the cycle.
    Changes made in one cycle by a lookup, an issue and a fill combine. In
@@ -112,6 +126,12 @@ The following rules complete the sections named above.
    read is in flight and the box test writes no result in that cycle. Both
    advance the load pointer. A slot is freed and the head advances when its
    result leaves.
+#. While a base write waits, the input register still passes its ray to a
+   slot, since that ray was accepted under the old table. Retry, fill, issue
+   and retirement go on, no ray is taken at the port, and no invalidate
+   arrives, because APB makes one access at a time. ``ray_ready`` is low
+   from the cycle in which the write is taken up to the cycle in which it
+   completes, both included.
 
 Cases that failed as first written
 ----------------------------------
@@ -149,11 +169,44 @@ later lookup may replace before the ray reads it. The shortest trace is two
 cycles long: a ray on an empty cache, looked up in the cycle in which the
 invalidate takes effect. Rule 8 removes the case.
 
-The message model found no failure in the rules as written, given rules 1
-to 5. It confirms the design review's fixes: with the invalidate rule of the
-section Invalidate, no ray reads a stale or torn record and no parked ray is
-stranded, and with the L1 dropping its queue on a core reset, no beat of a
-request made before the reset reaches a line requested after it.
+Apart from the base write, the message model found no failure in the rules
+as first written, given rules 1 to 4. It confirms the design review's
+fixes: with the invalidate rule of the section Invalidate, no ray reads a
+stale or torn record and no parked ray is stranded, and with the L1
+dropping its queue on a core reset, no beat of a request made before the
+reset reaches a line requested after it.
+
+**A base write moves rays already accepted to the new table.** Under the
+earlier rule the base changed at once, each request used the base in force
+when it was presented, and valid lines kept their record until an
+invalidate. The message model with that rule fails "lines in use hold the
+current table". Its shortest trace, with one thread, takes four steps after
+the first base write: a ray takes line 0, its request is sent, one beat is
+written, and the base is written again. In a run made by hand with that
+invariant taken out, the same rule fails "ready rays find the table they
+were accepted under" on a ray accepted before the write whose request is
+sent after it. With the line locked by another instance the request can
+come long after the write, which is the case that led to the barrier
+(index 5 pending for instance 5, a ray for instance 69 parked on the lock,
+base write, invalidate). The barrier of the section Base write with rules
+5 and 12 removes the case.
+
+**A barrier that waits on the line table misses parked rays.** If the base
+write completes once no line is pending or has readers, the message model
+fails "ready rays find the table they were accepted under". Its shortest
+trace, with one thread: ray A takes line 0 and ray R, another instance at
+the same index, parks in wait_lock. A's three beats arrive and A issues,
+which unlocks the line, and the base write then completes at once. R is
+retried, takes line 0 under the new base and is filled from the new table.
+This is the failing case above with the barrier in place of the base write
+and invalidate. Rule 5 removes the case.
+
+**A held input register never drains.** If the whole intake, input register
+included, stops while a base write waits, a ray accepted just before the
+take-up is never looked up, the write never completes and the pipeline
+model reports a deadlock at the first drain cycle. If the write then also
+stops waiting for the input register, that ray is looked up after the base
+changes and reads the new table. Rule 12 removes both cases.
 
 Broken variants
 ---------------
@@ -170,7 +223,41 @@ L1 keeps its queue over a core reset        message   second request for a line 
 retirement at the head, as written          pipeline  output register loaded with a slot that has left
 wake-up on the last beat only, as written   pipeline  deadlock, a ray left in wait_fill
 invalidate from start-of-cycle states       pipeline  attached slots own their line
+base changes at once, earlier rule          both      lines in use hold the current table
+                                                      (``messages_base_at_once``, ``pipeline_base_at_once``)
+base write waits on the line table          message   ready rays find the table they were accepted under
+                                                      (``messages_barrier_on_lines``)
+input register held during a base write     pipeline  deadlock, a ray left in the input register
+                                                      (``pipeline_intake_held``)
+input register held and not waited for      pipeline  ready rays find the table they were accepted under
+                                                      (``pipeline_barrier_ignores_intake``)
 ==========================================  ========  ==================================================
+
+Results
+-------
+
+The figures below come from ``make model`` (runs messages, messages_reset
+and pipeline) with 2 threads on the project machine, on the models with
+the base write barrier. Every run reports no error and reaches every cover.
+The models as they stood before the barrier were run the same way just
+before the change, for comparison. ``make model-variants`` ended with each
+of the 13 variants failing as expected, none of them in more than 37 s.
+
+===============  ============  ============  ======  ============  ======
+run              states        rules fired   time    states        time
+                                                     before        before
+===============  ============  ============  ======  ============  ======
+messages         497,225       2,005,945     27 s    1,076,974     51 s
+messages_reset   497,225       2,503,170     12 s    1,076,974     33 s
+pipeline         4,146,300     24,990,738    242 s   2,073,150     164 s
+===============  ============  ============  ======  ============  ======
+
+The message model is smaller than before, because every ray is now bound
+to one table and a base write leaves no line of the old table behind. The
+pipeline model doubles, because a base write can be taken up in any of its
+states. Its run took 227 s and 242 s in two runs of the same state space
+on the shared machine, four fifths of the 300 s limit that the runs then
+had, so the limit is now 600 s.
 
 Limits of the check
 -------------------
@@ -178,10 +265,13 @@ Limits of the check
 The models leave out the following, and the testbench covers what the unit
 does there.
 
-- The pipeline model has no base write and a single record table, no core
-  reset and an L1 that takes every request at once and returns the beats of
-  a line in order. Versions, reset and beat order are checked in the
-  message model only.
+- The pipeline model has no core reset and an L1 that takes every request
+  at once and returns the beats of a line in order. Reset and beat order
+  are checked in the message model only.
+- The APB side of a base write (wait states, acknowledge, and the error
+  given while the core reset notice is up) is not modelled. A base write is
+  taken up as one event in the core domain, and a core reset while it waits
+  simply clears it in the reset run.
 - The ready outputs are modelled as if combinational. A registered
   ``ray_ready`` or ``l1_rsp_ready`` needs one more buffer entry, which is not
   modelled.

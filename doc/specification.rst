@@ -9,8 +9,8 @@ root node. Results leave in arrival order. The unit is one flat hard macro,
 ``solleret_itu``, closed at 943 ps (1.06 GHz) at the SS corner (0.63 V,
 100 C) in the ASAP7 kit.
 
-The ports and registers are specified in the interface document
-(``interface.rst``) and the register map (``registers.rst``). This document
+The ports and registers are specified in the Solleret-ITU interface and the
+Solleret-ITU register map. This document
 covers the internal organisation, the arithmetic, the pipeline schedule,
 reset, clocking and the floorplan.
 
@@ -373,10 +373,12 @@ accepted after it from the new one, so a ray never sees a record of the
 other table, and no line of the old table survives the write.
 
 From the cycle in which the core domain takes up the base write, intake is
-held off (``ray_ready`` low, and the intake buffers take no new ray) and no
-acknowledge is given. The write waits until intake holds no ray and every
-slot is free or issued, which means that every accepted ray has read its
-record at issue. No line is then pending or has readers. In one core cycle
+held off (``ray_ready`` low, so the intake registers take no new ray, while
+the rays they already hold go on to their lookups) and no acknowledge is
+given. The write waits until intake holds no ray and no slot waits for
+issue (every slot is free, issued or done), which means that every accepted
+ray has read its record at issue. Results waiting on the result port do not
+hold the write up. No line is then pending or has readers. In one core cycle
 the base takes the written value, the valid flag is set, every line turns
 invalid and the acknowledge is raised. Intake resumes after that cycle, and
 lookups from then on see only invalid lines.
@@ -425,8 +427,8 @@ Protocol rules
 The rules above were completed by a model check of the miss, fill,
 invalidate, replay and retirement protocol before the instance cache was
 written. The completed rules, the models and the cases that failed as first
-written are in the Protocol check section (``protocol_check.rst``), and the
-RTL follows them.
+written are in the document Protocol check, and the RTL follows
+them.
 
 Clocks, resets and crossings
 ----------------------------

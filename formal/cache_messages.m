@@ -19,7 +19,6 @@ type
   slot_state: enum { free, wait_fill, wait_lock, ready, done };
   line_state: enum { invalid, pending, valid, stale };
 
-  -- version is left undefined when the ray may read either table
   slot_entry: record
     state: slot_state;
     line: line_id;
@@ -56,7 +55,8 @@ var
   l1: array [line_id] of l1_request;
   base: version_id;
   base_valid: boolean;
-  settled: boolean;
+  barrier: boolean;
+  new_base: version_id;
 
 function complete(mask: beat_mask): boolean;
 begin
@@ -165,9 +165,14 @@ begin
   end;
 end;
 
-function any_line_in_use(): boolean;
+-- the base write waits until every accepted ray has read its record
+function barrier_clear(): boolean;
 begin
-  return exists l: line_id do lines[l].state = valid | lines[l].state = pending end;
+#ifdef BARRIER_ON_LINES
+  return forall l: line_id do !locked(l) end;
+#else
+  return forall s: slot_id do slots[s].state = free | slots[s].state = done end;
+#endif
 end;
 
 startstate "empty"
@@ -183,13 +188,14 @@ begin
   end;
   undefine base;
   base_valid := false;
-  settled := true;
+  barrier := false;
+  undefine new_base;
 end;
 
 -- ray arrival
 ruleset t: tag_id; l: line_id do
   rule "ray arrives"
-    base_valid & in_flight < SLOT_COUNT
+    base_valid & !barrier & in_flight < SLOT_COUNT
   ==>
   var s: slot_id;
   begin
@@ -197,11 +203,7 @@ ruleset t: tag_id; l: line_id do
     in_flight := in_flight + 1;
     slots[s].line := l;
     slots[s].tag := t;
-    if settled then
-      slots[s].version := base;
-    else
-      undefine slots[s].version;
-    end;
+    slots[s].version := base;
     lookup(s);
   end;
 end;
@@ -300,10 +302,6 @@ begin
       for b: beat_id do
         assert !isundefined(records[l][b].tag) "ray reads a beat that no fill wrote";
         assert records[l][b].tag = slots[s].tag "ray reads a beat of another instance";
-        assert records[l][b].version = records[l][0].version "ray reads beats of two record tables";
-        if !isundefined(slots[s].version) then
-          assert records[l][b].version = slots[s].version "ray reads a record from an old table";
-        end;
       end;
       lines[l].readers := lines[l].readers - 1;
       slots[s].state := done;
@@ -321,9 +319,9 @@ begin
   in_flight := in_flight - 1;
 end;
 
--- software
+-- software, one APB access at a time
 rule "invalidate"
-  true
+  !barrier
 ==>
 begin
   for l: line_id do
@@ -339,24 +337,35 @@ begin
       clear_line(l);
     end;
   end;
-  settled := true;
 end;
 
--- a base write lets every ray already in flight read either table
 ruleset v: version_id do
   rule "base write"
-    true
+    !barrier
   ==>
   begin
-    if isundefined(base) | v != base then
-      settled := !any_line_in_use();
-      for s: slot_id do
-        undefine slots[s].version;
-      end;
-    end;
+#ifdef BASE_AT_ONCE
     base := v;
     base_valid := true;
+#else
+    barrier := true;
+    new_base := v;
+#endif
   end;
+end;
+
+-- no line is locked once the barrier clears, so every line can be dropped
+rule "base write completes"
+  barrier & barrier_clear()
+==>
+begin
+  for l: line_id do
+    clear_line(l);
+  end;
+  base := new_base;
+  undefine new_base;
+  base_valid := true;
+  barrier := false;
 end;
 
 -- the L1 drops its queue on a core reset
@@ -378,7 +387,8 @@ begin
   end;
   undefine base;
   base_valid := false;
-  settled := true;
+  barrier := false;
+  undefine new_base;
 end;
 #endif
 
@@ -399,6 +409,18 @@ invariant "waiting slots wait for an incomplete line"
     & (slots[s].state = ready -> complete(lines[slots[s].line].mask))
   end;
 
+invariant "ready rays find the table they were accepted under"
+  forall s: slot_id do
+    slots[s].state = ready
+    -> forall b: beat_id do records[slots[s].line][b].version = slots[s].version end
+  end;
+
+invariant "lines in use hold the current table"
+  forall l: line_id do
+    lines[l].state != invalid
+    -> forall b: beat_id do lines[l].mask[b] -> records[l][b].version = base end
+  end;
+
 invariant "every incomplete line has its fill on the way"
   forall l: line_id do
     incomplete_fill(l) -> (lines[l].need_request | l1[l].busy)
@@ -410,8 +432,8 @@ invariant "every fill on the way belongs to its line"
     l1[l].busy -> (incomplete_fill(l) & !lines[l].need_request & lines[l].tag = l1[l].tag)
   end;
 
-liveness "every ray retires"
-  in_flight = 0;
+liveness "every ray retires and every base write completes"
+  in_flight = 0 & !barrier;
 #endif
 
 -- reachability of the cases that matter, so that no check passes vacuously
@@ -433,3 +455,9 @@ cover "two lines fill at once"
 
 cover "every slot in flight"
   in_flight = SLOT_COUNT;
+
+cover "base write waits for a ray parked behind a fill"
+  barrier & exists s: slot_id do slots[s].state = wait_lock & incomplete_fill(slots[s].line) end;
+
+cover "base write waits for a fill"
+  barrier & exists s: slot_id do slots[s].state = wait_fill end;

@@ -13,6 +13,7 @@ type
   slot_count: 0..SLOT_COUNT;
   line_id: 0..LINE_COUNT-1;
   tag_id: 0..TAG_COUNT-1;
+  version_id: scalarset(2);
   beat_id: 0..BEAT_COUNT-1;
   beat_mask: array [beat_id] of boolean;
   stage_id: 0..BOX_LATENCY-1;
@@ -29,6 +30,7 @@ type
     state: slot_state;
     line: line_id;
     tag: tag_id;
+    version: version_id;
     stashed: boolean;
   end;
 
@@ -40,11 +42,17 @@ type
     need_request: boolean;
   end;
 
+  stored_beat: record
+    tag: tag_id;
+    version: version_id;
+  end;
+
   -- the L1 returns the beats of a line in order here, which the message
   -- model does not assume
   l1_request: record
     busy: boolean;
     tag: tag_id;
+    version: version_id;
     sent: beat_count;
   end;
 
@@ -52,6 +60,7 @@ type
     valid: boolean;
     tag: tag_id;
     line: line_id;
+    version: version_id;
   end;
 
   beat_register: record
@@ -59,6 +68,7 @@ type
     line: line_id;
     beat: beat_id;
     tag: tag_id;
+    version: version_id;
   end;
 
   slot_register: record
@@ -71,8 +81,11 @@ type
     head: slot_id;
     in_flight: slot_count;
     lines: array [line_id] of line_entry;
-    records: array [line_id] of array [beat_id] of tag_id;
+    records: array [line_id] of array [beat_id] of stored_beat;
     l1: array [line_id] of l1_request;
+    base: version_id;
+    barrier: boolean;
+    new_base: version_id;
     intake: ray_register;
     stash_write: slot_register;
     fill: beat_register;
@@ -167,7 +180,26 @@ end;
 -- free and no stash write is still waiting for the port
 function intake_moves(var u: unit_state): boolean;
 begin
+#ifdef INTAKE_HELD
+  if u.barrier then
+    return false;
+  end;
+#endif
   return !retry_now(u) & u.in_flight < SLOT_COUNT & !u.stash_write.valid;
+end;
+
+-- a base write completes once intake is empty and every accepted ray has
+-- read its record
+function barrier_clear(var u: unit_state): boolean;
+begin
+#ifndef BARRIER_IGNORES_INTAKE
+  if u.intake.valid then
+    return false;
+  end;
+#endif
+  return forall s: slot_id do
+    u.slots[s].state = free | u.slots[s].state = issued | u.slots[s].state = done
+  end;
 end;
 
 procedure clear_slot(var u: unit_state; s: slot_id);
@@ -175,6 +207,7 @@ begin
   u.slots[s].state := free;
   undefine u.slots[s].line;
   undefine u.slots[s].tag;
+  undefine u.slots[s].version;
   undefine u.slots[s].stashed;
 end;
 
@@ -194,6 +227,7 @@ procedure clear_l1(var u: unit_state; l: line_id);
 begin
   u.l1[l].busy := false;
   undefine u.l1[l].tag;
+  undefine u.l1[l].version;
   undefine u.l1[l].sent;
 end;
 
@@ -234,6 +268,7 @@ begin
   end;
 end;
 
+ruleset v: version_id do
 startstate "empty"
 begin
   for s: slot_id do
@@ -245,14 +280,19 @@ begin
     clear_line(now, l);
     clear_l1(now, l);
   end;
+  now.base := v;
+  now.barrier := false;
+  undefine now.new_base;
   now.intake.valid := false;
   undefine now.intake.tag;
   undefine now.intake.line;
+  undefine now.intake.version;
   clear_register(now.stash_write);
   now.fill.valid := false;
   undefine now.fill.line;
   undefine now.fill.beat;
   undefine now.fill.tag;
+  undefine now.fill.version;
   now.issue_wait := 0;
   for k: stage_id do
     clear_register(now.datapath[k]);
@@ -261,6 +301,7 @@ begin
   clear_register(now.output);
   now.load_next := 0;
   draining := false;
+end;
 end;
 
 procedure clock(ray: ray_choice; beat: beat_choice; invalidate: boolean; res_ready: boolean);
@@ -355,11 +396,12 @@ begin
     assert now.slots[s].stashed "issue reads a stash entry before its write";
     assert now.lines[l].state != invalid & now.lines[l].tag = now.slots[s].tag "ray reads a line that another instance owns";
     for c: beat_id do
-      assert !isundefined(now.records[l][c]) "ray reads a beat that no fill wrote";
-      assert now.records[l][c] = now.slots[s].tag "ray reads a beat of another instance";
+      assert !isundefined(now.records[l][c].tag) "ray reads a beat that no fill wrote";
+      assert now.records[l][c].tag = now.slots[s].tag "ray reads a beat of another instance";
     end;
     next.lines[l].readers := next.lines[l].readers - 1;
     next.slots[s].state := issued;
+    undefine next.slots[s].version;
     next.datapath[0].valid := true;
     next.datapath[0].slot := s;
     next.issue_wait := ISSUE_SPACING - 1;
@@ -373,7 +415,8 @@ begin
     b := now.fill.beat;
     if incomplete_fill(now, l) & !now.lines[l].mask[b] then
       assert now.lines[l].tag = now.fill.tag "beat of another instance written into a line";
-      next.records[l][b] := now.fill.tag;
+      next.records[l][b].tag := now.fill.tag;
+      next.records[l][b].version := now.fill.version;
       next.lines[l].mask[b] := true;
       if complete(next.lines[l].mask) then
         completed[l] := true;
@@ -386,6 +429,7 @@ begin
     undefine next.fill.line;
     undefine next.fill.beat;
     undefine next.fill.tag;
+    undefine next.fill.version;
   end;
 
   if beat != 0 then
@@ -394,6 +438,7 @@ begin
     next.fill.line := l;
     next.fill.beat := now.l1[l].sent;
     next.fill.tag := now.l1[l].tag;
+    next.fill.version := now.l1[l].version;
     next.l1[l].sent := now.l1[l].sent + 1;
     if next.l1[l].sent = BEAT_COUNT then
       clear_l1(next, l);
@@ -420,6 +465,7 @@ begin
     next.in_flight := next.in_flight + 1;
     next.slots[s].line := now.intake.line;
     next.slots[s].tag := now.intake.tag;
+    next.slots[s].version := now.intake.version;
     if issue then
       next.slots[s].stashed := false;
       next.stash_write.valid := true;
@@ -431,6 +477,7 @@ begin
     next.intake.valid := false;
     undefine next.intake.tag;
     undefine next.intake.line;
+    undefine next.intake.version;
   end;
 
   -- line request, lowest index first, always taken by the L1
@@ -441,6 +488,7 @@ begin
       assert !now.l1[m].busy "second request for a line whose fill is still on the way";
       next.l1[m].busy := true;
       next.l1[m].tag := now.lines[m].tag;
+      next.l1[m].version := now.base;
       next.l1[m].sent := 0;
       next.lines[m].need_request := false;
     end;
@@ -490,19 +538,32 @@ begin
     end;
   end;
 
+  -- base write completes
+  if now.barrier & barrier_clear(now) then
+    for m: line_id do
+      clear_line(next, m);
+    end;
+    next.base := now.new_base;
+    undefine next.new_base;
+    next.barrier := false;
+  end;
+
   -- ray port
   if ray != 0 then
     next.intake.valid := true;
     next.intake.tag := (ray - 1) / LINE_COUNT;
     next.intake.line := (ray - 1) % LINE_COUNT;
+    next.intake.version := now.base;
   end;
 
   now := next;
 end;
 
+-- ray_ready stays low from the cycle in which a base write is taken up
+-- until the cycle after it completes
 function ray_taken(): boolean;
 begin
-  return !now.intake.valid | intake_moves(now);
+  return !now.barrier & (!now.intake.valid | intake_moves(now));
 end;
 
 function beat_taken(l: line_id): boolean;
@@ -512,21 +573,39 @@ end;
 
 function empty(): boolean;
 begin
-  return now.in_flight = 0 & !now.intake.valid;
+  return now.in_flight = 0 & !now.intake.valid & !now.barrier;
 end;
 
 ruleset ray: ray_choice; beat: beat_choice; invalidate: boolean; res_ready: boolean do
   rule "clock"
     !draining & (ray = 0 | ray_taken()) & (beat = 0 | beat_taken(beat - 1))
+    & !(invalidate & now.barrier)
   ==>
   begin
     clock(ray, beat, invalidate, res_ready);
   end;
 end;
 
--- progress: from any state, a quiet environment (no rays, no invalidate,
--- results taken, the lowest line with beats due sends one whenever it can)
--- empties the unit; a drain cycle that changes nothing is a deadlock
+-- software, one APB access at a time; the write is taken up between two
+-- cycles and acts from the next one
+ruleset v: version_id do
+  rule "base write"
+    !draining & !now.barrier & v != now.base
+  ==>
+  begin
+#ifdef BASE_AT_ONCE
+    now.base := v;
+#else
+    now.barrier := true;
+    now.new_base := v;
+#endif
+  end;
+end;
+
+-- progress: from any state, a quiet environment (no rays, no register
+-- writes, results taken, the lowest line with beats due sends one whenever
+-- it can) empties the unit and completes a waiting base write; a drain cycle
+-- that changes nothing is a deadlock
 rule "start draining"
   !draining & !empty()
 ==>
@@ -566,6 +645,18 @@ invariant "reader count matches attached slots"
     now.lines[l].readers = reader_count(now, l)
   end;
 
+invariant "ready rays find the table they were accepted under"
+  forall s: slot_id do
+    now.slots[s].state = ready
+    -> forall b: beat_id do now.records[now.slots[s].line][b].version = now.slots[s].version end
+  end;
+
+invariant "lines in use hold the current table"
+  forall l: line_id do
+    now.lines[l].state != invalid
+    -> forall b: beat_id do now.lines[l].mask[b] -> now.records[l][b].version = now.base end
+  end;
+
 invariant "every incomplete line has its fill on the way"
   forall l: line_id do
     incomplete_fill(now, l)
@@ -600,3 +691,11 @@ cover "reorder read in flight while a result waits behind it"
 
 cover "two rays in the datapath"
   now.datapath[0].valid & now.datapath[BOX_LATENCY - 1].valid;
+
+cover "base write waits for a ray in the input register"
+  now.barrier & now.intake.valid;
+
+cover "base write waits for a ray parked behind a fill"
+  now.barrier & exists s: slot_id do
+    now.slots[s].state = wait_lock & incomplete_fill(now, now.slots[s].line)
+  end;

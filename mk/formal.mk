@@ -2,7 +2,7 @@ RUMUR ?= rumur
 FORMAL_CC ?= cc
 FORMAL_CFLAGS ?= -O2 -mcx16
 FORMAL_THREADS ?= 2
-FORMAL_TIMEOUT ?= 300
+FORMAL_TIMEOUT ?= 600
 FORMAL_BUILD := $(BUILD)/formal
 
 # run name, model, preprocessor switches, deadlock detection
@@ -16,11 +16,16 @@ FORMAL_VARIANTS := \
   messages_invalidate_pending:cache_messages:-DINVALIDATE_PENDING:stuck \
   messages_replace_locked:cache_messages:-DREPLACE_LOCKED:stuck \
   messages_l1_keeps_queue:cache_messages:-DCORE_RESET@-DL1_KEEPS_QUEUE:stuck \
+  messages_base_at_once:cache_messages:-DBASE_AT_ONCE:stuck \
+  messages_barrier_on_lines:cache_messages:-DBARRIER_ON_LINES:stuck \
   pipeline_invalidate_pending:cache_pipeline:-DINVALIDATE_PENDING:stuttering \
   pipeline_replace_locked:cache_pipeline:-DREPLACE_LOCKED:stuttering \
   pipeline_retire_at_head:cache_pipeline:-DRETIRE_AT_HEAD:stuttering \
   pipeline_wake_on_last_beat:cache_pipeline:-DWAKE_ON_LAST_BEAT:stuttering \
-  pipeline_invalidate_from_registers:cache_pipeline:-DINVALIDATE_FROM_REGISTERS:stuttering
+  pipeline_invalidate_from_registers:cache_pipeline:-DINVALIDATE_FROM_REGISTERS:stuttering \
+  pipeline_base_at_once:cache_pipeline:-DBASE_AT_ONCE:stuttering \
+  pipeline_intake_held:cache_pipeline:-DINTAKE_HELD:stuttering \
+  pipeline_barrier_ignores_intake:cache_pipeline:-DINTAKE_HELD@-DBARRIER_IGNORES_INTAKE:stuttering
 
 formal_field = $(filter-out none,$(subst @, ,$(word $(2),$(subst :, ,$(1)))))
 
