@@ -458,7 +458,9 @@ reset arrives after it. The bus pass-through flops have no reset.
 An APB reset alone returns the APB slave to idle and leaves rays flowing. An
 access in progress at an APB reset is abandoned. If its request had reached
 the core domain, the core completes it and the APB side ignores the
-acknowledge.
+acknowledge. A base write that is still waiting for accepted rays to read
+their records is dropped instead, with no effect, when its request falls,
+because the held write data may change from then on; intake then resumes.
 
 Every APB access reaches the core domain through one four-phase request and
 acknowledge handshake with two-stage synchronizers each way. The address,

@@ -18,7 +18,10 @@ module apb_registers (
   output logic [31:0] record_base,
   output logic        base_write,
   output logic        base_valid,
-  output logic        invalidate
+  output logic        base_wait,
+  output logic        invalidate,
+  input  logic        intake_empty,
+  input  logic        slots_idle
 );
 
   localparam logic [2:0] RECORD_BASE = 3'd0;
@@ -54,6 +57,8 @@ module apb_registers (
   logic        acknowledge;
   logic        reset_notice;
   logic [4:0]  notice_count;
+  logic        barrier;
+  logic        drained;
   logic        answer_error;
   logic [31:0] answer_data;
   logic [31:0] hit_count;
@@ -62,6 +67,8 @@ module apb_registers (
   logic        request_seen;
   logic        serve;
   logic        perform;
+  logic        answer;
+  logic        base_request;
   logic        write_base;
   logic        write_hit;
   logic        write_miss;
@@ -160,20 +167,29 @@ module apb_registers (
   // answered with an error and no effect, however short the reset
   assign serve = request_seen & !acknowledge;
   assign perform = serve & !reset_notice;
-  assign write_base = perform & held_write & (held_select == RECORD_BASE);
   assign write_hit = perform & held_write & (held_select == HIT_COUNT);
   assign write_miss = perform & held_write & (held_select == MISS_COUNT);
+
+  // a base write holds intake off, and is performed and answered once every
+  // accepted ray has read its record. a request withdrawn by an apb reset
+  // ends the wait with no effect, because the held words may change after it
+  assign base_request = perform & held_write & (held_select == RECORD_BASE);
+  assign write_base = base_request & barrier & drained;
+  assign base_wait = base_request & !write_base;
   assign base_write = write_base;
+  assign answer = serve & !base_wait;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       reset_notice <= 1'b1;
       notice_count <= 5'd31;
+      barrier <= 1'b0;
+      drained <= 1'b0;
       base_valid <= 1'b0;
       invalidate <= 1'b0;
     end else begin
-      if (serve) begin
+      if (answer) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -182,6 +198,12 @@ module apb_registers (
         notice_count <= notice_count - 5'd1;
       end
       reset_notice <= notice_count != 5'd0;
+
+      // ray_ready is low in every cycle with barrier high, so no ray can
+      // enter between the sampled cycle and the base write
+      barrier <= base_wait;
+      drained <= barrier & intake_empty & slots_idle;
+
       if (write_base) begin
         base_valid <= 1'b1;
       end
@@ -206,7 +228,7 @@ module apb_registers (
   // answer words, stable while the acknowledge is up
   clock_gate u_answer_gate (
     .clk(clk),
-    .enable(serve),
+    .enable(answer),
     .test_enable(test_enable),
     .gated_clk(answer_clk)
   );

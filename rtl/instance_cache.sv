@@ -21,6 +21,7 @@ module instance_cache (
   input  logic         invalidate,
   input  logic [31:0]  record_base,
   input  logic         base_write,
+  output logic         slots_idle,
   output logic         hit_event,
   output logic         miss_event,
   output logic         l1_req_valid,
@@ -60,6 +61,7 @@ module instance_cache (
   logic [5:0]  slot_index [64];
   logic [9:0]  slot_tag [64];
   logic [63:0] eligible;
+  logic [63:0] slot_busy;
 
   // retry chosen a cycle ahead
   logic        retry_valid;
@@ -102,6 +104,8 @@ module instance_cache (
   // issue
   logic        issue_single;
   logic        issue_unlocks;
+
+  logic        clear_lines;
 
   // retry choice
   logic [63:0] on_lookup_line;
@@ -212,6 +216,10 @@ module instance_cache (
   assign issue_single = line_single[issue_line];
   assign issue_unlocks = issue_valid & issue_single & !(lookup_locks & (active_line == issue_line));
 
+  // a base write falls in a cycle with no ray in intake or in a slot, so the
+  // invalidate rule then turns every line invalid
+  assign clear_lines = invalidate | base_write;
+
   // line table
   for (genvar line = 0; line < 64; line++) begin : g_line
     logic       taken_here;
@@ -269,7 +277,7 @@ module instance_cache (
       end
 
       state_next = state_updated;
-      if (invalidate) begin
+      if (clear_lines) begin
         if (state_updated == PENDING) begin
           state_next = STALE;
         end else if ((state_updated == VALID) & (readers_next != 7'd0)) begin
@@ -339,6 +347,7 @@ module instance_cache (
     assign on_beat_line[slot] = line_of_slot == beat_line;
     assign woken[slot] = (state == WAIT_FILL) & on_beat_line[slot] & beat_completes;
     assign ready[slot] = state == READY;
+    assign slot_busy[slot] = state != IDLE;
 
     // eligible follows "in wait_lock and its line unlocked" from one cycle to
     // the next, changed only by the lookup and by the issue of a last reader
@@ -406,6 +415,9 @@ module instance_cache (
     end
   end
 
+  // every slot free or issued, and no retry on its way to the lookup
+  assign slots_idle = (slot_busy == 64'd0) & !retry_valid;
+
   clock_gate u_retry_gate (
     .clk(clk),
     .enable(retry_found),
@@ -434,8 +446,7 @@ module instance_cache (
 
   assign l1_req_valid = request_valid & !hold;
 
-  // a base write holds the next request back a cycle, so that it takes the new base
-  assign request_load = request_found & !base_write & (!request_valid | (l1_req_valid & l1_req_ready));
+  assign request_load = request_found & (!request_valid | (l1_req_valid & l1_req_ready));
   assign request_instance = {request_tag, request_line};
 
   always_ff @(posedge clk) begin

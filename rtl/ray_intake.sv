@@ -12,6 +12,8 @@ module ray_intake (
   input  logic [11:0]  ray_tag,
   input  logic [15:0]  ray_instance,
   input  logic         base_valid,
+  input  logic         base_wait,
+  output logic         empty,
   input  logic [6:0]   head,
   input  logic         retry_active,
   input  logic         issue_valid,
@@ -45,6 +47,7 @@ module ray_intake (
 
   assign ray_ready = ready_reg & !hold;
   assign accept = ray_valid & ray_ready;
+  assign empty = !main_valid & !skid_valid;
 
   // a slot is free unless all 64 are in flight
   assign full = (tail[6] != head[6]) & (tail[5:0] == head[5:0]);
@@ -73,7 +76,7 @@ module ray_intake (
       skid_valid <= 1'b0;
       tail <= 7'd0;
     end else begin
-      ready_reg <= base_valid & !skid_valid_next;
+      ready_reg <= base_valid & !base_wait & !skid_valid_next;
       main_valid <= !main_open | skid_valid | accept;
       main_looked_up <= (lookup_valid | main_looked_up) & !stash_write;
       skid_valid <= skid_valid_next;

@@ -54,7 +54,10 @@ module solleret_itu #(
   logic [31:0]  record_base;
   logic         base_write;
   logic         base_valid;
+  logic         base_wait;
   logic         invalidate;
+  logic         intake_empty;
+  logic         slots_idle;
   logic         hit_event;
   logic         miss_event;
 
@@ -147,7 +150,10 @@ module solleret_itu #(
     .record_base(record_base),
     .base_write(base_write),
     .base_valid(base_valid),
-    .invalidate(invalidate)
+    .base_wait(base_wait),
+    .invalidate(invalidate),
+    .intake_empty(intake_empty),
+    .slots_idle(slots_idle)
   );
 
   // intake
@@ -165,6 +171,8 @@ module solleret_itu #(
     .ray_tag(ray_tag),
     .ray_instance(ray_instance),
     .base_valid(base_valid),
+    .base_wait(base_wait),
+    .empty(intake_empty),
     .head(head),
     .retry_active(retry_active),
     .issue_valid(issue_valid),
@@ -201,6 +209,7 @@ module solleret_itu #(
     .invalidate(invalidate),
     .record_base(record_base),
     .base_write(base_write),
+    .slots_idle(slots_idle),
     .hit_event(hit_event),
     .miss_event(miss_event),
     .l1_req_valid(l1_req_valid),
