@@ -98,6 +98,18 @@ proc register_leaves {clock} {
     return $leaves
 }
 
+proc input_pins {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A leaf that already drives as many pins as the fan-out limit allows takes
+# no macro, even when it is the nearest.
 foreach {pin clock} $memories {
     if {![info exists leaves($clock)]} {
         set leaves($clock) [register_leaves $clock]
@@ -106,6 +118,9 @@ foreach {pin clock} $memories {
     set best ""
     set nearest inf
     foreach net $leaves($clock) {
+        if {[input_pins $net] >= $cts(leaf_fanout)} {
+            continue
+        }
         lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $nearest} {
