@@ -49,12 +49,12 @@ module box_test #(
   end
 
   // the units of child c are c (one dot unit) or 2c and 2c + 1 (two)
-  logic [31:0] next_near [4];
-  logic [31:0] next_far [4];
-  logic        next_empty [4];
-  logic [31:0] near [4];
-  logic [31:0] far [4];
-  logic        empty [4];
+  logic [3:0][31:0] next_near;
+  logic [3:0][31:0] next_far;
+  logic [3:0] next_empty;
+  logic [3:0][31:0] near;
+  logic [3:0][31:0] far;
+  logic [3:0] empty;
 
   always_comb begin
     logic [31:0] key;
@@ -122,7 +122,7 @@ module box_test #(
   logic [7:0] child_order;
 
   always_comb begin
-    logic [1:0] place [4];
+    logic [3:0][1:0] place;
     logic       ahead;
     for (int child = 0; child < 4; child++) begin
       child_hit[child] = valid_mask[child] & !empty[child] & (near[child] <= far[child]);

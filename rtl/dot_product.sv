@@ -31,8 +31,8 @@ module dot_product (
   localparam int INFINITE_SIGN = 1;
   localparam int ZERO_SIGN = 0;
 
-  logic [31:0] operand_a [3];
-  logic [31:0] operand_b [3];
+  logic [2:0][31:0] operand_a;
+  logic [2:0][31:0] operand_b;
 
   assign operand_a[0] = a0;
   assign operand_a[1] = a1;
@@ -42,10 +42,10 @@ module dot_product (
   assign operand_b[2] = b2;
 
   // unpack
-  logic [23:0] unpack_mantissa_a [3];
-  logic [23:0] unpack_mantissa_b [3];
+  logic [2:0][23:0] unpack_mantissa_a;
+  logic [2:0][23:0] unpack_mantissa_b;
   logic [23:0] unpack_mantissa_c;
-  logic [9:0]  unpack_weight [4];
+  logic [3:0][9:0]  unpack_weight;
   logic [3:0]  unpack_negative;
   logic [3:0]  unpack_special;
 
@@ -94,10 +94,10 @@ module dot_product (
 
   // stage 1 registers
   logic        stage1_clk;
-  logic [23:0] stage1_mantissa_a [3];
-  logic [23:0] stage1_mantissa_b [3];
+  logic [2:0][23:0] stage1_mantissa_a;
+  logic [2:0][23:0] stage1_mantissa_b;
   logic [23:0] stage1_mantissa_c;
-  logic [9:0]  stage1_weight [4];
+  logic [3:0][9:0]  stage1_weight;
   logic [3:0]  stage1_negative;
   logic [3:0]  stage1_special;
 
@@ -118,8 +118,8 @@ module dot_product (
   end
 
   // half products
-  logic [35:0] product_high [3];
-  logic [35:0] product_low [3];
+  logic [2:0][35:0] product_high;
+  logic [2:0][35:0] product_low;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -129,7 +129,7 @@ module dot_product (
   end
 
   // rank of each weight, ties by index
-  logic [1:0] rank [4];
+  logic [3:0][1:0] rank;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -146,8 +146,8 @@ module dot_product (
   end
 
   // sorted weights and clamped gaps
-  logic [9:0] sorted [4];
-  logic [6:0] clamped_gap [1:3];
+  logic [3:0][9:0] sorted;
+  logic [3:1][6:0] clamped_gap;
   logic [3:1] compressed;
 
   always_comb begin
@@ -167,12 +167,12 @@ module dot_product (
 
   // stage 2 registers
   logic        stage2_clk;
-  logic [35:0] stage2_high [3];
-  logic [35:0] stage2_low [3];
+  logic [2:0][35:0] stage2_high;
+  logic [2:0][35:0] stage2_low;
   logic [23:0] stage2_mantissa_c;
-  logic [1:0]  stage2_rank [4];
-  logic [9:0]  stage2_sorted [4];
-  logic [6:0]  stage2_clamped_gap [1:3];
+  logic [3:0][1:0]  stage2_rank;
+  logic [3:0][9:0]  stage2_sorted;
+  logic [3:1][6:0]  stage2_clamped_gap;
   logic [3:2]  stage2_compressed;
   logic [3:0]  stage2_negative;
   logic [3:0]  stage2_special;
@@ -197,12 +197,12 @@ module dot_product (
   end
 
   // products and placement
-  logic [47:0]  term [4];
-  logic [7:0]   prefix [4];
-  logic [7:0]   term_offset [4];
-  logic [8:0]   cluster_edge [2:3];
+  logic [3:0][47:0]  term;
+  logic [3:0][7:0]   prefix;
+  logic [3:0][7:0]   term_offset;
+  logic [3:2][8:0]   cluster_edge;
   logic [11:0]  top_base;
-  logic [11:0]  cluster_base [2:3];
+  logic [3:2][11:0]  cluster_base;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -233,11 +233,11 @@ module dot_product (
 
   // stage 3 registers
   logic        stage3_clk;
-  logic [47:0] stage3_term [4];
-  logic [7:0]  stage3_offset [4];
-  logic [8:0]  stage3_edge [2:3];
+  logic [3:0][47:0] stage3_term;
+  logic [3:0][7:0]  stage3_offset;
+  logic [3:2][8:0]  stage3_edge;
   logic [11:0] stage3_top_base;
-  logic [11:0] stage3_base [2:3];
+  logic [3:2][11:0] stage3_base;
   logic [3:2]  stage3_compressed;
   logic [3:0]  stage3_negative;
   logic [3:0]  stage3_special;
@@ -263,7 +263,7 @@ module dot_product (
   // Align and invert the negative terms, then compress to two rows. The
   // ones that complete the two's complements enter at bit 0 of the carry
   // rows and in the final sum.
-  logic [WIDTH-1:0] aligned [4];
+  logic [3:0][WIDTH-1:0] aligned;
   logic [WIDTH-1:0] partial_sum;
   logic [WIDTH-1:0] partial_carry;
 
@@ -284,9 +284,9 @@ module dot_product (
   logic [WIDTH-1:0] stage4_sum;
   logic [WIDTH-1:0] stage4_carry;
   logic [1:0]       stage4_carry_in;
-  logic [8:0]       stage4_edge [2:3];
+  logic [3:2][8:0]       stage4_edge;
   logic [11:0]      stage4_top_base;
-  logic [11:0]      stage4_base [2:3];
+  logic [3:2][11:0]      stage4_base;
   logic [3:2]       stage4_compressed;
   logic [3:0]       stage4_special;
 
@@ -316,9 +316,9 @@ module dot_product (
   // stage 5 registers
   logic             stage5_clk;
   logic [WIDTH-1:0] stage5_total;
-  logic [8:0]       stage5_edge [2:3];
+  logic [3:2][8:0]       stage5_edge;
   logic [11:0]      stage5_top_base;
-  logic [11:0]      stage5_base [2:3];
+  logic [3:2][11:0]      stage5_base;
   logic [3:2]       stage5_compressed;
   logic [3:0]       stage5_special;
 
@@ -359,9 +359,9 @@ module dot_product (
   logic [8:0]       stage6_lead;
   logic             stage6_zero;
   logic             stage6_negative;
-  logic [8:0]       stage6_edge [2:3];
+  logic [3:2][8:0]       stage6_edge;
   logic [11:0]      stage6_top_base;
-  logic [11:0]      stage6_base [2:3];
+  logic [3:2][11:0]      stage6_base;
   logic [3:2]       stage6_compressed;
   logic [3:0]       stage6_special;
 
