@@ -120,4 +120,4 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 # routed design ECO
 # The ECO repairs only when the extracted slack is under these margins.
 set eco(setup_margin) 0
-set eco(hold_margin) 5
+set eco(hold_margin) 10
