@@ -34,4 +34,6 @@ port buffers kept      routed ECO       +21.5     0        +9.6      0         0
 small SRAM straps      power grid       n/a       n/a      n/a       n/a       n/a    n/a        ``signoff_full``
 packed RTL arrays      routed ECO       +33.4     0        +9.7      0         0      20,216     ``signoff_full``
 small SRAM grid        routed ECO       +21.8     0        +8.8      0         0      20,332     ``ir_grid``
+base write barrier     routed ECO       +20.1     0        +3.4      0         0      20,095     ``review_barrier``
+packed arrays, ECO 10  routed ECO       +21.6     0        +10.3     0         0      20,280     ``review_barrier``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
