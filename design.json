@@ -65,12 +65,12 @@
     "plusargs": [
       "+test=workload",
       "+test=hit_latency",
-      "+test=misses",
       "+test=conflict",
-      "+test=backpressure",
       "+test=apb",
       "+test=invalidate",
+      "+test=base_barrier",
       "+test=core_reset",
+      "+test=short_reset",
       "+test=apb_reset",
       "+test=special",
       "+test=random",

@@ -205,7 +205,8 @@ cases were then run on the design as it stood.
        traffic across base writes. The protocol models' check that each ray
        reads the table in force at its acceptance, and a variant with the
        old rule that fails it.
-     - planned
+     - passes: the ``base_barrier`` run (which fails on the RTL before the
+       barrier) and ``make model``
    * - 13
      - A short core reset during an APB write. The request is up at the core
        when a reset of about nine core cycles ends, before the APB side's
@@ -219,8 +220,9 @@ cases were then run on the design as it stood.
        with an error and no effect, so no access in progress at a core reset
        takes effect after it, however short the reset.
      - The ``short_reset`` bench run, with the review's timing and a sweep
-       of reset lengths and clock phases.
-     - planned
+       of 76 resets from 0.5 to 40 ns at eight phases. It fails on a copy
+       of the RTL without the notice.
+     - passes: the ``short_reset`` run
    * - 14
      - A negative offset below 2^-126 flushed to zero breaks the directed
        rounding. With d = (2^124, 2^124, 0), o = (0.1875, 0, 1) and a child

@@ -125,8 +125,8 @@ request.
 field         value
 ============  ===============================================================
 l1_req_addr   ``{RECORD_BASE, 8'h00} + 96 * ray_instance``, modulo 2^40, with
-              RECORD_BASE as it stands in the cycle in which the request is
-              first presented. The address is a multiple of 32.
+              RECORD_BASE as it stood when the ray was accepted (see the
+              register map, Record base). The address is a multiple of 32.
 l1_req_id     ``ray_instance[5:0]``, the cache index of the line
 ============  ===============================================================
 
@@ -356,11 +356,14 @@ requests meet on one address or resource, the outcome is as follows.
    * - An invalidate while a ray waits for a locked index
      - The ray is retried after the invalidate and is served from a fresh
        fill.
-   * - A RECORD_BASE write while lines are valid or pending
-     - Those lines keep their old record until an invalidate. A request
-       first presented after the write uses the new base, and a request
-       already presented keeps its address. Until an invalidate completes
-       after the base write, rays may be served from either base.
+   * - A RECORD_BASE write while rays are held or lines are valid or
+       pending
+     - ``ray_ready`` falls and the write waits until every ray already
+       accepted has read its record. Those rays are served from the old
+       base. The base then changes and every line turns invalid in one core
+       cycle, so every ray accepted after the write is served from the new
+       base. A ray accepted while the access is in progress, before
+       ``ray_ready`` falls, counts as accepted before it.
    * - An APB write to a counter and an increment of that counter in one
        core cycle
      - The write wins, and the increment is lost.
@@ -369,7 +372,8 @@ requests meet on one address or resource, the outcome is as follows.
        counters are read by two accesses, so the pair is not a snapshot.
    * - A RECORD_BASE write while rays wait on the ray port
      - ``ray_ready`` rises after the write has taken effect in the core
-       domain, before the access completes or after.
+       domain, before the access completes or after. Those rays are served
+       from the new base.
 
 Port timing
 -----------
