@@ -556,3 +556,11 @@ of the routed design, the latency and the reset and crossing checks asked
 for none. Coverage of lines and branches is checked at every landing. Any
 later RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
+
+Two such changes followed. The second review of the plan found that a ray
+parked on a locked line was requested at a base written after its
+acceptance, and commit 09bc3d5 made the base write a barrier (Base write),
+which adds two registers and about 200 cells. The sign-off rtl check then
+paired the bits of unpacked arrays in the dot product and the box test
+with the wrong synthesized registers, and commit 0458189 packed those
+arrays, with no change of function.
