@@ -104,8 +104,8 @@ set cts(wire_layer) M5
 # without its spacing, so clock wires take double spacing alone.
 set cts(ndr) {clock_spaced 1 2}
 set cts(macro_clock_pin) clk
-# the SDC's fan-out limit, which a leaf that takes a macro must keep
-set cts(leaf_fanout) 24
+# a clock gate this far from its trunk driver, in um, gets a buffer of its own
+set cts(twin_distance) 50
 set cts(hold_margin) 10
 
 # global routing

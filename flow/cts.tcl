@@ -98,18 +98,40 @@ proc register_leaves {clock} {
     return $leaves
 }
 
-proc input_pins {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
+# A twin of a clock buffer, on the same parent net and placed at the sink,
+# gives the sink the buffer's arrival over a short wire of its own.
+set twins 0
+proc twin {sink driver x y} {
+    global twins
+    set block [ord::get_db_block]
+    set parent ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set parent [$iterm getNet]
         }
     }
-    return $count
+    set name clock_twin_[incr twins]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $sink disconnect
+    $sink connect $output
+    puts [format "%s/%s gets %s, a twin of %s on %s" [[$sink getInst] getName] [[$sink getMTerm] getName] \
+              $name [$driver getName] [$parent getName]]
 }
 
-# A leaf that already drives as many pins as the fan-out limit allows takes
-# no macro, even when it is the nearest.
+# Each SRAM clock pin gets a twin of the nearest register leaf's driver.
+# Hung on a register leaf instead, the pin either overloaded a full leaf or,
+# on a farther leaf, slowed that leaf's clock slew past the limit at TT.
 foreach {pin clock} $memories {
     if {![info exists leaves($clock)]} {
         set leaves($clock) [register_leaves $clock]
@@ -118,9 +140,6 @@ foreach {pin clock} $memories {
     set best ""
     set nearest inf
     foreach net $leaves($clock) {
-        if {[input_pins $net] >= $cts(leaf_fanout)} {
-            continue
-        }
         lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $nearest} {
@@ -132,9 +151,37 @@ foreach {pin clock} $memories {
         error "no leaf of the $clock tree for [[$pin getInst] getName]"
     }
     $pin connect $best
-    puts [format "%s joins %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-              [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+    twin $pin [[$best getFirstOutput] getInst] $x $y
 }
+
+# A clock gate that the builder hung far out on a trunk net, among other
+# clock buffers, sees the trunk's slow edge: it gets a twin of the trunk's
+# driver. Near gates keep the trunk, whose arrival their paths were timed on.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+    }
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {$trunk && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lassign [$pin getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > $cts(twin_distance)} {
+            twin $pin [$driver getInst] $x $y
+        }
+    }
+}
+global_connect
 
 # Every net that drives register clock pins straight from a port or a
 # clock gate gets a buffer, so that no small clock is left without a tree.
