@@ -23,3 +23,8 @@ signoff: final
 	-signoff run signoff/solleret_itu.toml -j 8 --out $(BUILD)/signoff/solleret_itu
 	$(MAKE) checks $(FINAL_CHECKS)
 	$(MAKE) handoff
+
+# the routed picture in the README, reduced from the one that make final draws
+.PHONY: picture
+picture: $(BUILD)/flow/pictures/routed.png
+	convert $< -resize 800x550 -colors 256 PNG8:doc/images/routed.png
