@@ -36,4 +36,5 @@ packed RTL arrays      routed ECO       +33.4     0        +9.7      0         0
 small SRAM grid        routed ECO       +21.8     0        +8.8      0         0      20,332     ``ir_grid``
 base write barrier     routed ECO       +20.1     0        +3.4      0         0      20,095     ``review_barrier``
 packed arrays, ECO 10  routed ECO       +21.6     0        +10.3     0         0      20,280     ``review_barrier``
+SRAM and gate twins    routed ECO       +21.4     0        +10.4     0         0      20,234     ``signoff_whole``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================

@@ -11,65 +11,75 @@ closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout (230.04 by 153.36 um, M1 to M7 shown) of the
-run `ir_grid` in `runs/`: the stash pair at the north-west corner, the
-reorder pair at the north-east corner, the record SRAMs on the south edge,
-and the bus band between record 1 and record 2.
+The picture is the routed layout (230.04 by 153.36 um, M1 to M7 shown) of
+commit 23f17fe (run `signoff_whole` in `runs/`): the stash pair at the
+north-west corner, the reorder pair at the north-east corner, the record
+SRAMs on the south edge, and the bus band between record 1 and record 2.
 
 ## Targets and results
 
-The design is **not signed off**: no whole run of the sign-off command has
-finished (see below). The RTL is frozen at commit 8ab65c2. Layout figures
-come from the layout tool's reports of run `ir_grid`, built from commit
-9c594e5, and from the sign-off command's run on that layout, which left out
-the checks that wait for its timing audit. In that run lock, size,
-structure, placement, grid, crossings, parasitics, slack, corners, lvs,
-equiv, macros, power, routing, gatesim, ir and drc passed.
+The design is **not signed off**. The whole sign-off run on the layout of
+commit 9929ac9 (run `signoff_whole` in `runs/`) passed 27 checks and failed
+`clocks`: 16 register clock pins had 83.5 ps of slew at TT against 60 ps.
+Commit 23f17fe gives the SRAM clock pins and three far-hung clock gates
+leaf buffers of their own. On that layout the layout tool's own TT timing
+reads at most 57.8 ps on any clock pin, and sign-off's `clocks` check has
+not yet judged it. The figures below are from the whole run unless a row
+says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, routed | no negative slack | sign-off `slack` passes (42 items); layout tool: setup +21.8 ps at SS, hold +8.8 ps at FF | `ir_grid` |
+| setup and hold, both modes, SS, TT and FF, routed | no negative slack | sign-off `slack` passes (42 items); setup +21.6 ps at SS, hold +10.3 ps at FF | whole run, `review_barrier` |
 | cache-hit latency | at most 38 cycles | 35 cycles | bench `hit_latency` |
 | ray rate | 176.5 M rays/s | 6.000 cycles a ray, 176.7 M rays/s | bench `workload` |
-| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 731.7 to 909.1 ps | `make checks`, packed RTL layout |
-| fan-out of datapath registers | at most 24 sinks | 24 | `make checks`, packed RTL layout |
-| SLVT share | at most 25% of cells | 3.0% | `make checks`, packed RTL layout |
-| utilization | 54% at the floorplan | 54.7% at the floorplan, 60.1% routed | `placed_timing`, `make checks` |
+| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 667.5 to 927.8 ps | `make checks` on the final layout |
+| fan-out of datapath registers | at most 24 sinks | 24 | `make checks` on the final layout |
+| SLVT share | at most 25% of cells | 2.9% | `make checks` on the final layout |
+| utilization | 54% at the floorplan | 54.7% at the floorplan, 58.6% routed | `placed_timing`, `make checks` |
 | die outline | 1.5:1, long side east-west | 230.04 x 153.36 um | `placed_timing` |
-| static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.22% (VDD), 1.31% (VSS); power 54 mW on the workload | sign-off `ir` and `power`, `ir_grid` |
-| size | about 52,000 cells planned | 65,186 cells at DOT_UNITS = 1 | `synthesis_dot_units` |
-| routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 global overflow against tracks; sign-off `routing`, `drc` and `lvs` pass | `ir_grid` |
-| scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` |
+| static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.90% (VDD), 1.21% (VSS); power 65.0 mW on the workload at TT | sign-off `ir` and `power`, whole run |
+| size | about 52,000 cells planned | 65,563 cells at DOT_UNITS = 1 (13,410 registers) | synthesis of commit 0458189 |
+| routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 global overflow against tracks; sign-off `routing`, `drc` and `lvs` pass | whole run |
+| scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` on the final layout |
 | arithmetic | bit-exact against the model | every unit and bench result exact | `make test` |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and register documents, the review
-table, the bit-exact reference model with its containment self-test, the
-Murphi models of the cache protocol, the full RTL at one dot-product unit
-(frozen), the unit benches and the twelve-run testbench (all pass in
-Verilator and in the four-state simulator), coverage and mutants in the
-sign-off command's RTL checks (29 of 30 and 19 of 20 mutants caught), the
-flow from synthesis to GDS with its routed ECO stage, and the project's own
-checks (floorplan and scan, utilization, Vt mix, stage delays, fan-out, scan
-flush, unknowns after reset, hand-off view consistency), each seen to fail
-on a planted fault.
+table with both reviews' cases, the bit-exact reference model with its
+containment self-test, the Murphi models of the cache protocol (with the
+base write barrier), the full RTL at one dot-product unit, the unit benches
+and the twelve-run testbench (all pass in Verilator), coverage and mutants
+in the sign-off command's RTL checks, the flow from synthesis to GDS with
+its routed ECO stage, and the project's own checks (floorplan and scan,
+utilization, Vt mix, stage delays, fan-out, scan flush, unknowns after
+reset, hand-off view consistency), each seen to fail on a planted fault.
 
-Open, each listed with its figure and cause in `signoff/pending`:
+The second review's three cases are answered in the review table: the base
+write is now a barrier between record tables (RTL change 09bc3d5, bench run
+`base_barrier`), a short core reset during an APB write was already safe
+through the core's reset notice (bench run `short_reset`), and a tiny
+negative offset already flushed outward (special case of the model and
+bench).
 
-- No whole sign-off run has finished. Its timing audit works through the
-  1,573 ports one at a time, at about 9 s a port on the routed design, so
-  the `sdc`, `constrained`, `exceptions`, `clocks` and `record` checks take
-  some five hours. They passed in the early run on the placed design.
-- The `rtl` check reads the RTL since the arrays were packed, but 564 of
-  13,408 registers are not proved: 548 dot-product registers that synthesis
-  restructured are unmatched and 16 box-test registers differ under the
-  check's reader. The stitched netlist is proved equal to the RTL by
-  `make equivalence`, and the bench passes on the final netlist.
-- One clock leaf drives 25 pins against the SDC's fan-out limit of 24,
-  because the tree stage joins an SRAM clock pin to a full leaf.
-- The size is 25% above the planned 52,000 cells; the specification
-  corrects the plan.
+Open, listed in `signoff/pending` with its figure and cause:
+
+- Clock slew at TT: the fix of commit 23f17fe has not been judged by the
+  sign-off command's `clocks` check (it needs the timing audit, about an
+  hour), so no whole run has passed.
+
+Also open, and not failing any check:
+
+- The hold margin at FF is 10 ps in this block; timing at the top can read
+  hold 4 to 6 ps worse than the block alone.
+- A base write that an APB reset drops during its wait is specified but not
+  covered by a bench run.
+- DOT_UNITS = 2 is not run by the bench, which cannot override parameters;
+  the unit benches cover the datapath at both counts.
+- The size is 26% above the planned 52,000 cells; the specification corrects
+  the plan.
+- The clock tree's wires keep double spacing only, since the router dropped
+  double width.
 
 ## Building and testing
 
