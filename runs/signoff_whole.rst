@@ -46,7 +46,7 @@ Figures
 ===========================================  ==============  ==============
 figure                                       9929ac9         23f17fe
 ===========================================  ==============  ==============
-worst register clock slew, TT (sign-off)     83.5 ps         not yet judged
+worst register clock slew, TT (sign-off)     83.5 ps         56.1 ps
 worst clock pin slew, TT (layout tool)       not measured    57.8 ps
 setup, SS, after the ECO (layout tool)       +15.0 ps        +21.4 ps
 hold, FF, after the ECO (layout tool)        +10.5 ps        +10.4 ps
@@ -54,6 +54,8 @@ hold, FF, after the ECO (layout tool)        +10.5 ps        +10.4 ps
 
 The layout tool's figure comes from its own TT timing of the routed
 database with the ECO stage's extracted parasitics, over every ``CLK`` pin,
-clock gates included. Sign-off's ``slack``, ``electrical`` and ``clocks``
-checks were started on the new layout (``twin3_check``); see the README for
-whether they finished.
+clock gates included. The sign-off figure for 23f17fe is read from the
+timing data of run ``twin3_check`` (``--only slack,electrical,clocks``),
+whose ``slack`` and ``electrical`` checks passed, with setup +28.8 ps at SS
+and hold +8.2 ps at FF in its timing data; its ``clocks`` verdict waits for
+the timing audit.

@@ -22,9 +22,10 @@ The design is **not signed off**. The whole sign-off run on the layout of
 commit 9929ac9 (run `signoff_whole` in `runs/`) passed 27 checks and failed
 `clocks`: 16 register clock pins had 83.5 ps of slew at TT against 60 ps.
 Commit 23f17fe gives the SRAM clock pins and three far-hung clock gates
-leaf buffers of their own. On that layout the layout tool's own TT timing
-reads at most 57.8 ps on any clock pin, and sign-off's `clocks` check has
-not yet judged it. The figures below are from the whole run unless a row
+leaf buffers of their own. On that layout sign-off's TT timing (run
+`twin3_check`, whose `slack` and `electrical` checks pass) reads at most
+56.1 ps on any register clock pin, but its `clocks` check had not reached a
+verdict at this commit. The figures below are from the whole run unless a row
 says otherwise.
 
 | target | limit | measured | run |
