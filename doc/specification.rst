@@ -512,6 +512,13 @@ Rows come in groups of eight (2.16 um) so that a macro that touches the core
 edge keeps its M4 pins on the routing tracks, which gives a core of 225.72 by
 149.04 um (54.7%) and a die of 230.04 by 153.36 um.
 
+That outline was frozen with the RTL, and the limits carry it as a goal (die
+area at most 35,279 um2). The flow's settings give the die and core as fixed
+numbers, and the floorplan stage only reports the utilization that a netlist
+gives in them. It stops when that leaves the band from 52% to 57%, because
+below it the outline wastes area and above it the cells have less room than
+any layout closed here. The netlist with the base write barrier fills 54.8%.
+
 Data flows west to east. The stash pair sits in the north-west corner with
 its pins facing east, and the ray pins run down the west edge south of it.
 The reorder pair sits in the north-east corner with its pins facing west,

@@ -9,8 +9,19 @@ set design(func_sdc) constraints/func.sdc
 set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # floorplan
+# The outline was frozen with the RTL (specification, Floorplan and clocking):
+# the 54% target and the 1.5:1 aspect sized it once from the netlist of that
+# freeze, and from then on die and core are fixed numbers in um (x0 y0 x1 y1).
+# The floorplan stage reports the utilization that each netlist gives in this
+# outline and stops when it leaves the band, which runs from 2.7 points below
+# to 2.3 points above the 54.7% of the freeze: below it the outline wastes
+# area, above it the cells have less room than any layout closed here (repair,
+# the clock tree and hold buffers add some 6 points by routing).
 set floorplan(utilization) 0.54
 set floorplan(aspect) 1.5
+set floorplan(die) {0 0 230.04 153.36}
+set floorplan(core) {2.16 2.16 227.88 151.2}
+set floorplan(utilization_band) {0.52 0.57}
 # Core edges on a multiple of 2.16 um (8 rows, 45 M4 tracks) keep the pins of
 # macros that touch the top or bottom edge on M4 tracks.
 set floorplan(core_space) 2.16

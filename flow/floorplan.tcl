@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # core and die
-# The die is aspect:1 with the core inside it by core_space on every side.
-# Taps depend on the number of rows and their length, so the size is found
-# by a few rounds of fixed-point iteration.
+# The outline is frozen (flow/config.tcl, floorplan(die) and floorplan(core)):
+# the core must hold whole row groups and whole sites, and taps depend on the
+# number of rows and their length.
 foreach lib [$db getLibs] {
     set site [$lib findSite $design(site)]
     if {$site ne "NULL"} break
@@ -42,38 +42,28 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set tap_master [$db findMaster $taps(master)]
 set tap_area [master_area $tap_master]
-set space $floorplan(core_space)
-set aspect $floorplan(aspect)
-set tap_total 0.0
-for {set round 0} {$round < 4} {incr round} {
-    set core_target [expr {($cell_area + $scan_area + $macro_area + $tap_total) / $floorplan(utilization)}]
-    set die_height [expr {(($aspect + 1) * $space + sqrt(pow(($aspect - 1) * $space, 2) + $aspect * $core_target)) / $aspect}]
-    set groups [expr {($die_height - 2 * $space) / ($row_height * $floorplan(row_group))}]
-
-    # of the two whole numbers of row groups, the one nearer the target
-    set best inf
-    foreach count [list [expr {int(floor($groups))}] [expr {int(ceil($groups))}]] {
-        set height [expr {$count * $floorplan(row_group) * $row_height}]
-        set width_sites [expr {int(floor(($aspect * ($height + 2 * $space) - 2 * $space) / $site_width))}]
-        set gap [expr {abs($width_sites * $site_width * $height - $core_target)}]
-        if {$gap < $best} {
-            set best $gap
-            set rows [expr {$count * $floorplan(row_group)}]
-        }
-    }
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $space}]
-    set die_width [expr {$aspect * $die_height}]
-    set sites [expr {int(floor(($die_width - 2 * $space) / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-
-    # two endcaps a row, and taps in a checkerboard, one every two distances in a row
-    set taps_per_row [expr {2 + $core_width / (2.0 * $taps(distance))}]
-    set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+lassign $floorplan(die) die_x0 die_y0 die_x1 die_y1
+lassign $floorplan(core) core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % $floorplan(row_group) != 0} {
+    error "FLOW-010 the frozen core height $core_height um is not a whole number of $floorplan(row_group)-row groups"
 }
-set margin_x [expr {($die_width - $core_width) / 2}]
-set core [list $margin_x $space [expr {$margin_x + $core_width}] [expr {$space + $core_height}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $design(site)
+if {abs($sites * $site_width - $core_width) > 1e-6} {
+    error "FLOW-011 the frozen core width $core_width um is not a whole number of sites"
+}
+if {$core_x0 < $die_x0 || $core_y0 < $die_y0 || $core_x1 > $die_x1 || $core_y1 > $die_y1} {
+    error "FLOW-012 the frozen core is not inside the die"
+}
+# two endcaps a row, and taps in a checkerboard, one every two distances in a row
+set taps_per_row [expr {2 + $core_width / (2.0 * $taps(distance))}]
+set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+set core [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -die_area $floorplan(die) -core_area $core -site $design(site)
 source $platform/openRoad/make_tracks.tcl
 
 set utilization [expr {($cell_area + $scan_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
@@ -87,5 +77,13 @@ puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "rows %d" $rows]
 puts $report [format "utilization %.4f" $utilization]
 close $report
+
+# the netlist must fit the frozen outline within the stated band
+lassign $floorplan(utilization_band) low high
+puts [format "floorplan: utilization %.4f in the frozen %.2f x %.2f um core (band %.2f to %.2f)" \
+          $utilization $core_width $core_height $low $high]
+if {$utilization < $low || $utilization > $high} {
+    error [format "FLOW-013 utilization %.4f is outside the band %.2f to %.2f of the frozen outline" $utilization $low $high]
+}
 
 save_stage 1_floorplan

@@ -18,8 +18,11 @@ check-floorplan-fails: $(FLOW_BUILD)/7_scan_stitch.odb
 	@sed '/- bus_out\[3\] /,/FIXED/ s/LAYER M7/LAYER M5/' $(FLOW_PLACED) > $(FLOW_BUILD)/bad/bus_layer.def
 	@sed '0,/ SI )/ s/( [^ ]* SI )//' $(FLOW_PLACED) > $(FLOW_BUILD)/bad/chain.def
 	@sed 's/^set routing(signal) .*/set routing(signal) M2-M8/' flow/config.tcl > $(FLOW_BUILD)/bad/config.tcl
+	@sed 's/^DIEAREA ( 0 0 ) ( 230040 153360 ) ;/DIEAREA ( 0 0 ) ( 230040 155520 ) ;/' $(FLOW_PLACED) > $(FLOW_BUILD)/bad/taller.def
+	@grep -q '^DIEAREA ( 0 0 ) ( 230040 155520 ) ;' $(FLOW_BUILD)/bad/taller.def || { echo "taller.def: no DIEAREA line to change"; exit 1; }
 	@for case in "orientation.def|u_record2 orientation" "band.def|bus band clear of macros" \
-	             "bus_layer.def|bus layers alternate" "chain.def|every scan flop in one chain"; do \
+	             "bus_layer.def|bus layers alternate" "chain.def|every scan flop in one chain" \
+	             "taller.def|frozen die"; do \
 	  file=$${case%%|*}; rule=$${case#*|}; \
 	  if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/$$file --stage global > $(FLOW_BUILD)/bad/$$file.log 2>&1; then \
 	    echo "check-floorplan passed the bad copy $$file"; exit 1; fi; \

@@ -6,7 +6,6 @@ import sys
 from collections import defaultdict
 
 ROW_SLACK = 0.27
-UTILIZATION_TOLERANCE = 0.015
 REPAIR_GROWTH = 0.04
 BAND_TOLERANCE = 0.2
 SLVT_SHARE = 0.25
@@ -157,6 +156,15 @@ def main():
     core_right = max(um(row[0] + row[2] * row[3]) for row in rows)
     core_top = max(um(row[1]) for row in rows) + ROW_SLACK
     core_width, core_height = core_right - core_left, core_top - core_bottom
+    # the outline frozen with the RTL, held to the flow's settings to the nanometre
+    frozen_die = [float(value) for value in config["floorplan(die)"].split()]
+    frozen_core = [float(value) for value in config["floorplan(core)"].split()]
+    die_box = [die_left, die_bottom, die_right, die_top]
+    core_box = [core_left, core_bottom, core_right, core_top]
+    rule("frozen die", all(abs(a - b) < 1e-3 for a, b in zip(die_box, frozen_die)),
+         f"{' '.join(f'{value:.3f}' for value in die_box)} um, frozen {config['floorplan(die)']}")
+    rule("frozen core", all(abs(a - b) < 1e-3 for a, b in zip(core_box, frozen_core)),
+         f"{' '.join(f'{value:.3f}' for value in core_box)} um, frozen {config['floorplan(core)']}")
 
     # utilization
     macro_names = {}
@@ -175,11 +183,11 @@ def main():
             cell_area += width * height
     rule("cells known", not unknown, ", ".join(sorted(unknown)))
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    target = float(config["floorplan(utilization)"])
+    low, high = (float(value) for value in config["floorplan(utilization_band)"].split())
     # repair adds buffers and upsizes cells after global placement
     grown = REPAIR_GROWTH if args.stage == "detail" else 0.0
-    rule("utilization", target - UTILIZATION_TOLERANCE <= utilization <= target + UTILIZATION_TOLERANCE + grown,
-         f"{utilization:.3f} of a {core_width:.2f} x {core_height:.2f} um core, target {target}")
+    rule("utilization", low <= utilization <= high + grown,
+         f"{utilization:.3f} of a {core_width:.2f} x {core_height:.2f} um core, band {low} to {high + grown:.2f}")
 
     # macros
     halo = float(config["macros(halo)"])
