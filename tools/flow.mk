@@ -141,6 +141,12 @@ flow-fails: $(FLOW_BUILD)/7_scan_stitch.odb
 	  grep -q "$$message" $(FAULTS)/$$name.log || { echo "the $$script stage failed on $$name, but not with '$$message'"; exit 1; }; \
 	  echo "fails as it should: $$name ($$script: $$message)"; \
 	done
+	@sed 's|^set floorplan(utilization_band) .*|set floorplan(utilization_band) {0.60 0.65}|' flow/config.tcl > $(FAULTS)/band.tcl
+	@mkdir -p $(FAULTS)/band/synth && cp $(FLOW_NETLIST) $(FAULTS)/band/synth/
+	@if FLOW_BUILD=$(FAULTS)/band FLOW_CONFIG=$(FAULTS)/band.tcl $(LAYPNR) -exit flow/floorplan.tcl > $(FAULTS)/band.log 2>&1; then \
+	  echo "the floorplan stage passed a netlist outside the utilization band"; exit 1; fi
+	@grep -q "FLOW-013" $(FAULTS)/band.log || { echo "the floorplan stage failed on band, but not with FLOW-013"; exit 1; }
+	@echo "fails as it should: band (floorplan: FLOW-013, utilization outside the band)"
 
 # pictures of a stage's DEF, drawn by the open tools
 .PHONY: pictures
