@@ -185,6 +185,8 @@ global_connect
 
 # Every net that drives register clock pins straight from a port or a
 # clock gate gets a buffer, so that no small clock is left without a tree.
+# A gate with more loads than the small buffer can drive within the clock
+# slew limit gets the larger one.
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     set from_port [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"}]
@@ -192,13 +194,20 @@ foreach net [$block getNets] {
     if {!$from_port && !$from_gate} {
         continue
     }
+    set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            set name [$net getName]
-            insert_buffer -net $name -buffer_cell $cts(small_buffer) -buffer_name clock_leaf -net_name clock_leaf
-            puts "buffered the clock net $name"
-            break
+            incr loads
         }
+    }
+    if {$loads > 0} {
+        set cell $cts(small_buffer)
+        if {$loads > $cts(small_buffer_loads)} {
+            set cell $cts(leaf_buffer)
+        }
+        set name [$net getName]
+        insert_buffer -net $name -buffer_cell $cell -buffer_name clock_leaf -net_name clock_leaf
+        puts "buffered the clock net $name ($loads clock pins) with $cell"
     }
 }
 
