@@ -112,7 +112,7 @@ proc twin {sink driver x y} {
     }
     set name clock_twin_[incr twins]
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
