@@ -1,3 +1,4 @@
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set corners [list $corner]
 source flow/session.tcl
@@ -10,19 +11,31 @@ set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${top}_$corner.spef
+# The shift sessions read the wires that the functional session of their
+# corner extracted, so that both modes are timed on the same SPEF.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/${top}_$corner.spef
+}
 read_spef $out/${top}_$corner.spef
 
 # timing view
-# The session holds this corner alone, because with a second corner loaded
-# the fast view was seen to take the slow clock-to-output.
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+# The session holds this mode and corner alone, because with a second corner
+# loaded the fast view was seen to take the slow clock-to-output.
+set name $top
+if {$mode ne "func"} {
+    set name ${top}_$mode
+}
+write_timing_model -library_name ${name}_$corner -cell_name $top $out/${name}_$corner.lib
 
-# abstract, netlist and constraints, once
+# constraints of the mode, once
 if {$corner eq "ss"} {
+    write_sdc $out/$name.sdc
+}
+
+# abstract and netlist, once
+if {$mode eq "func" && $corner eq "ss"} {
     write_verilog $out/$top.v
-    write_sdc $out/$top.sdc
 
     # The abstract blocks every layer that holds a shape over the whole die, the
     # implant layers and the supply straps included. Only M1 up to the top signal

@@ -10,6 +10,8 @@ SUPPLY_LAYERS = ["M8", "M9"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 CLOCKS = ["clk", "pclk"]
 OUTPUT_LOAD = 10.0
+# chains 0 to 15 shift on clk and chain 16 on pclk
+CHAIN_CLOCKS = {chain: "clk" for chain in range(16)} | {16: "pclk"}
 
 
 def read_lef(path):
@@ -192,19 +194,35 @@ def clock_to_output(cell, clock):
     return delays
 
 
+def chain_timing(cell):
+    wrong = []
+    for chain, clock in CHAIN_CLOCKS.items():
+        ends = {f"scan_in[{chain}]": {"setup_rising", "hold_rising"}, f"scan_out[{chain}]": {"rising_edge"}}
+        for name, kinds in ends.items():
+            arcs = cell["pins"].get(name, {}).get("arcs", [])
+            found = {timing.get("timing_type") for timing, _ in arcs if timing.get("related_pin") == clock}
+            others = {timing.get("related_pin") for timing, _ in arcs} - {clock}
+            if not kinds <= found or others:
+                wrong.append(name)
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--ss", required=True)
     parser.add_argument("--ff", required=True)
+    parser.add_argument("--shift-ss", required=True)
+    parser.add_argument("--shift-ff", required=True)
     args = parser.parse_args()
 
-    for path in (args.lef, args.netlist, args.ss, args.ff):
+    for path in (args.lef, args.netlist, args.ss, args.ff, args.shift_ss, args.shift_ff):
         check_file(path)
     size, lef_pins, blocked = read_lef(args.lef)
     ports = read_ports(args.netlist)
-    views = {"ss": liberty_cell(args.ss), "ff": liberty_cell(args.ff)}
+    views = {"ss": liberty_cell(args.ss), "ff": liberty_cell(args.ff),
+             "shift ss": liberty_cell(args.shift_ss), "shift ff": liberty_cell(args.shift_ff)}
     failures = []
 
     def judge(passed, text):
@@ -232,31 +250,50 @@ def main():
     judge(blocked == set(SIGNAL_LAYERS), f"obstructions on M1 to M7 alone: {' '.join(sorted(blocked)) or 'none'}")
 
     # timing views against each other and the netlist
-    for corner, cell in views.items():
+    for view, cell in views.items():
         directions = {name: pin["attributes"].get("direction", "").upper() for name, pin in cell["pins"].items()}
         differ = sorted(name for name in set(ports) | set(directions) if ports.get(name) != directions.get(name))
         judge(cell["name"] == "solleret_itu" and not differ,
-              f"{corner} Liberty cell {cell['name']} has the netlist ports: {len(directions)} pins, differing {differ[:5]}")
+              f"{view} Liberty cell {cell['name']} has the netlist ports: {len(directions)} pins, differing {differ[:5]}")
         not_clocks = [clock for clock in CLOCKS if cell["pins"].get(clock, {}).get("attributes", {}).get("clock") != "true"]
-        judge(not not_clocks, f"{corner} Liberty marks {' and '.join(CLOCKS)} as clocks: not marked {not_clocks}")
-    judge(set(views["ss"]["pins"]) == set(views["ff"]["pins"]), "SS and FF Liberty have the same pins")
+        judge(not not_clocks, f"{view} Liberty marks {' and '.join(CLOCKS)} as clocks: not marked {not_clocks}")
+    differ = sorted(view for view, cell in views.items() if set(cell["pins"]) != set(views["ss"]["pins"]))
+    judge(not differ, f"functional and shift Liberty at SS and FF have the same pins: differing from ss {differ}")
 
-    for clock in CLOCKS:
-        slow = clock_to_output(views["ss"], clock)
-        fast = clock_to_output(views["ff"], clock)
-        if not slow or set(slow) != set(fast):
-            judge(False, f"{clock} clock-to-output arcs: {len(slow)} at SS, {len(fast)} at FF")
-            continue
-        not_faster = sorted(name for name in slow if fast[name] >= slow[name])
-        worst_slow = max(slow, key=slow.get)
-        worst_fast = max(fast, key=fast.get)
-        judge(not not_faster,
-              f"{clock} clock-to-output below at FF on all {len(slow)} outputs: worst {slow[worst_slow]:.1f} ps at SS "
-              f"({worst_slow}), {fast[worst_fast]:.1f} ps at FF ({worst_fast}), not faster {not_faster[:5]}")
+    # Both modes hold scan_en by case analysis, so no view may time it, and
+    # a view with arcs on it was written without the case.
+    timed = sorted(view for view, cell in views.items() if cell["pins"].get("scan_en", {}).get("arcs"))
+    judge(not timed, f"scan_en held by case analysis, no arc on it: arcs in {timed}")
+    for view in ("shift ss", "shift ff"):
+        wrong = chain_timing(views[view])
+        judge(not wrong, f"{view} Liberty times each chain's scan_in and scan_out on its own clock: wrong {wrong[:5]}")
+
+    for mode in ("", "shift "):
+        for clock in CLOCKS:
+            slow = clock_to_output(views[f"{mode}ss"], clock)
+            fast = clock_to_output(views[f"{mode}ff"], clock)
+            if not slow or set(slow) != set(fast):
+                judge(False, f"{mode}{clock} clock-to-output arcs: {len(slow)} at SS, {len(fast)} at FF")
+                continue
+            not_faster = sorted(name for name in slow if fast[name] >= slow[name])
+            worst_slow = max(slow, key=slow.get)
+            worst_fast = max(fast, key=fast.get)
+            judge(not not_faster,
+                  f"{mode}{clock} clock-to-output below at FF on all {len(slow)} outputs: worst {slow[worst_slow]:.1f} ps "
+                  f"at SS ({worst_slow}), {fast[worst_fast]:.1f} ps at FF ({worst_fast}), not faster {not_faster[:5]}")
+
+    # shift against functional clock-to-output
+    spread = []
+    for corner in ("ss", "ff"):
+        for clock in CLOCKS:
+            functional = clock_to_output(views[corner], clock)
+            shift = clock_to_output(views[f"shift {corner}"], clock)
+            spread += [abs(shift[name] - functional[name]) for name in set(functional) & set(shift)]
 
     print()
     print(f"LEF size {size[0]} x {size[1]} um, {len(signals)} signal pins; clock-to-output at {OUTPUT_LOAD:.0f} fF "
           f"and the first clock transition of each table")
+    print(f"shift and functional clock-to-output differ by at most {max(spread, default=0):.2f} ps")
     if failures:
         print(f"FAIL views: {len(failures)} checks failed")
         return 1

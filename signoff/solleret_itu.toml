@@ -66,3 +66,32 @@ reason = "address, write flag and write data, held by the APB side while the req
 scheme = "qualified"
 from = ["u_apb.answer_data", "u_apb.answer_error"]
 reason = "read data and error, held by the core while the acknowledge is up and taken by the APB side only once the acknowledge is seen"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/solleret_itu.lef"
+built = "build/handoff/solleret_itu.lef"
+
+[[rebuilt]]
+committed = "views/solleret_itu_ss.lib"
+built = "build/handoff/solleret_itu_ss.lib"
+
+[[rebuilt]]
+committed = "views/solleret_itu_ff.lib"
+built = "build/handoff/solleret_itu_ff.lib"
+
+[[rebuilt]]
+committed = "views/solleret_itu_shift_ss.lib"
+built = "build/handoff/solleret_itu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/solleret_itu_shift_ff.lib"
+built = "build/handoff/solleret_itu_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/stage_delays.txt"
+built = "build/handoff/stage_delays.txt"
+
+[[rebuilt]]
+committed = "views/fanout.txt"
+built = "build/handoff/fanout.txt"
