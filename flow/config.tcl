@@ -103,10 +103,13 @@ set repair(max_utilization) 80
 
 # clock tree
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts(small_buffer) BUFx4_ASAP7_75t_L
-# a gate's 22 flops on the small buffer read 60.3 ps at TT, 16 read 51
+# A gate's leaf buffer adds its delay to the gated branch, which the tree
+# builder balances only coarsely: on BUFx4 the slot gates' flops arrived up to
+# 55 ps after the mean at SS, over the 47 ps allowed to port registers. On
+# BUFx4 a gate's 22 flops also read 60.3 ps of slew at TT.
+set cts(small_buffer) BUFx8_ASAP7_75t_L
 set cts(small_buffer_loads) 16
-set cts(leaf_buffer) BUFx8_ASAP7_75t_L
+set cts(leaf_buffer) BUFx12f_ASAP7_75t_L
 set cts(port_buffer) BUFx2_ASAP7_75t_L
 # Port registers must stay within 30 ps of the mean arrival, so the builder
 # may spend no more than that on skew.
