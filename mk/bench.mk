@@ -11,7 +11,7 @@ BENCH_BIN = $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
-	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -O0 -CFLAGS -O0 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }

@@ -46,7 +46,7 @@ cross-check: $(FLOW_BUILD)/8_detail.odb
 # constraints and taps of the stitched placement, judged by the sign-off command
 .PHONY: early
 early: $(FLOW_BUILD)/7_scan_stitch.odb
-	$(SIGNOFF) run signoff/solleret_itu.toml --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/solleret_itu.toml --early $(FLOW_PLACED) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # the flow through global placement and its checks, as CI runs them
 .PHONY: flow-ci
