@@ -2,37 +2,208 @@ Solleret-ITU integration notes
 ==============================
 
 Solleret-ITU is delivered as one flat hard macro, ``solleret_itu``, for the
-ASAP7 kit. One instance sits in the ray-tracing core of each SM. It connects
-to traversal on the west edge, to the result consumer on the east edge, to
-the SM's L1 on the south edge and to the APB bus on the north edge, and it
-carries the SM's L1 return bus from south to north. The macro is built with
-one dot-product unit (``DOT_UNITS`` = 1). A build with two is possible, and
-the README names the value of the delivered views. The ports, their
+ASAP7 kit. One instance is placed in the ray-tracing core of each SM. It
+connects to traversal on the west edge, to the result consumer on the east
+edge, to the SM's L1 on the south edge and to the APB bus on the north edge,
+and it carries the SM's L1 return bus from south to north. The macro is
+built with one dot-product unit (``DOT_UNITS`` = 1). The ports, their
 handshakes and the outcome of every case in which requests meet are given in
-the Solleret-ITU interface document, and the registers in the register map.
+the Solleret-ITU interface document, and the registers in the Solleret-ITU
+register map.
 
-Clocks and port budgets
------------------------
+Unless a row names another run, the physical and clock figures below are
+those of the routed layout of commit a90f04c (run ``clock_figures``), and
+the sign-off figures are those of the whole sign-off run on the layout of
+commit 9929ac9 (run ``signoff_whole``). The two layouts differ, and the
+figures will be replaced by those of the sign-off run of the released
+layout. The LEF of the hand-off is the reference for every coordinate.
 
-==========  ========  ==================================================
-clock       period    use
-==========  ========  ==================================================
-``clk``     943 ps    everything but the APB slave, including the bus
-                      pass-through
-``pclk``    5 ns      APB slave, asynchronous to ``clk``
-==========  ========  ==================================================
+Outline
+-------
+
+The outline is frozen with the RTL (specification, Floorplan and clocking).
+Coordinates are in um from the lower left corner of the die.
+
+==============================  ============================================
+item                            value
+==============================  ============================================
+die                             230.04 x 153.36 um (35,279 um2)
+core                            225.72 x 149.04 um, 2.16 um inside every
+                                die edge
+SRAM macros                     seven (five ``fakeram7_64x256`` and two
+                                ``fakeram7_64x28``), inside the core
+signal layers inside the block  M1 to M7, obstructed over the whole outline
+                                in the LEF
+supply layers                   M8 and M9, the block's VDD and VSS pins
+==============================  ============================================
+
+The top places nothing inside the outline and routes no signal across it on
+M1 to M7. That is why the L1 return bus passes through the block. Signal
+pins lie on the die edge, so the top reaches each one from outside the
+outline on the pin's own layer.
+
+Over the block the top may route only its supply grid on M8 and M9 (see
+Power). The LEF obstructs M1 to M7 alone, so a top router could place signal
+wires in the 3.8 um gaps between the block's straps on M8 and M9. The block
+was extracted with nothing above M7 but its own straps, and such wires would
+add coupling that neither its parasitics nor its timing views contain. The
+top must therefore block M8 and M9 over the outline for signal nets.
+
+Pins
+----
+
+The pins of each interface are spread evenly along their stretch of the
+edge, in the order of the list below, with the layers taken in turn. A bus
+runs from bit 0 upward. Vertical layers (M5, M7) serve the north and south
+edges and horizontal layers (M4, M6) the west and east edges. There are 1,578
+signal pins: 284 on M4, 506 on M5, 284 on M6 and 504 on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 12 28
+
+   * - edge
+     - pins, in order
+     - layers
+     - stretch (um)
+   * - west
+     - ``ray_valid``, ``ray_ready``, ``ray_origin``, ``ray_direction``,
+       ``ray_tmin``, ``ray_tmax``, ``ray_tag``, ``ray_instance`` (286 pins)
+     - M4, M6
+     - y 51.04 to 94.29, south to north
+   * - east
+     - ``res_valid``, ``res_ready``, ``res_origin``, ``res_inv_direction``,
+       ``res_tmin``, ``res_tmax``, ``res_hit``, ``res_order``, ``res_tag``
+       (282 pins)
+     - M4, M6
+     - y 3.32 to 94.22, south to north
+   * - south
+     - ``bus_in`` (288 pins)
+     - M5, M7
+     - x 105.95 to 130.83
+   * - south
+     - ``l1_req_valid``, ``l1_req_ready``, ``l1_req_addr``, ``l1_req_id``,
+       ``l1_rsp_valid``, ``l1_rsp_ready``, ``l1_rsp_id``, ``l1_rsp_beat``,
+       ``l1_rsp_data`` (314 pins)
+     - M5, M7
+     - x 176.22 to 226.77, west to east
+   * - north
+     - ``clk``, ``rst_n``, ``scan_en``, then ``scan_in`` and ``scan_out`` of
+       chains 0 to 7 in pairs
+     - M5, M7
+     - x 46.96 to 102.35, west to east
+   * - north
+     - ``bus_out`` (288 pins)
+     - M5, M7
+     - x 105.95 to 130.83
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 8 to 15 in pairs, ``pclk``,
+       ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``, then the pair of chain 16
+     - M5, M7
+     - x 133.16 to 184.38, west to east
+
+The clock pins are ``clk`` at x 46.956 um and ``pclk`` at x 141.372 um,
+both on M5 at the north edge.
+
+L1 return bus
+~~~~~~~~~~~~~
+
+``bus_in[287:0]`` enters on the south edge and leaves as ``bus_out[287:0]``
+on the north edge two ``clk`` cycles later. Bit ``i`` of ``bus_in`` and bit
+``i`` of ``bus_out`` lie at the same x and on the same layer, in ascending
+order from west to east, so the top needs no crossing wires at either end.
+Even bits are on M5 and odd bits on M7. Bit 0 is at x 105.948 um (M5) and
+bit 287 at x 130.832 um (M7), and the pins of one layer stand 0.144 to 0.192
+um apart. The band from x 105.9 to 130.9 um is clear of macros and pin
+channels at both edges.
+
+The bus passes two flop stages on ``clk``. Stage one is held in a 12 um
+region at the south end of the band and stage two at the north end, so the
+wire across the die is the stage-to-stage path. Each end has the 520 ps
+budget below. The flops have no reset and no clock gating, because the bus
+has no qualifier that the block may read, and ``bus_out`` is unknown for the
+first two ``clk`` cycles. The top counts the two cycles in the L1-to-texture
+path. In shift mode the bus flops are in the scan chains and ``bus_out``
+carries chain data.
+
+Clocks
+------
+
+==========  ========  ======  ==============================================
+clock       period    pin     use
+==========  ========  ======  ==============================================
+``clk``     943 ps    north   everything but the APB slave, including the
+                              bus pass-through
+``pclk``    5 ns      north   APB slave, asynchronous to ``clk``
+==========  ========  ======  ==============================================
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold. Setup is met at SS
-(0.63 V, 100 C) with OCV, and hold at SS and FF. ``clk`` and ``pclk`` may
-stand in any phase relation, and the block has no timed path between them.
-Both crossings are inside the block.
+(0.63 V, 100 C) with OCV, and hold at SS and FF (0.77 V, 0 C). ``clk`` and
+``pclk`` may stand in any phase relation, and both crossings between them
+are inside the block. In shift mode both clocks run at 10 ns.
+
+``clk`` enters one ``BUFx12f_ASAP7_75t_L`` at the root of its tree (2.9 fF
+at the pin). The ``pclk`` pin drives four tree buffers directly (9.4 fF).
+Both pin capacitances are read from a functional FF view written from the
+routed layout in run ``clock_figures``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-figures`` times the routed design in one session per corner
+under the functional constraints. Each arrival is the midpoint of the early
+and late arrival of the rising edge, in ps, counted from the clock edge at
+the pin. Skew is the spread from the earliest to the latest register.
+
+========  ======  ========  ======  ======  ======  ==============  ==========
+clock     corner  earliest  mean    latest  skew    SRAMs           worst slew
+========  ======  ========  ======  ======  ======  ==============  ==========
+``clk``   SS      227.0     246.6   302.7   75.7    152.9 to 284.1  74.7
+``clk``   FF      136.2     149.2   179.4   43.2    96.5 to 168.0   42.6
+``pclk``  SS      87.8      88.5    89.2    1.5     none            20.0
+``pclk``  FF      48.2      49.3    50.4    2.2     none            12.1
+========  ======  ========  ======  ======  ======  ==============  ==========
+
+The earliest, mean and latest arrival and the skew are over the register
+clock pins of the clock, the SRAM column spans the seven SRAM clock pins,
+and the slew is the worst at any register clock pin.
+
+The arrivals include the delay of the ``BUFx2_ASAP7_75t_L`` that drives each
+clock pin in the block's constraints. The tree's first buffers see the edge
+6.7 ps (``clk``) and 23.3 ps (``pclk``) after the pin at SS, and 4.0 and
+12.6 ps after it at FF. The top's timer puts its own driver in that place,
+and the timing views, which are written without that buffer, carry the rest
+of the tree as the clock tree path of ``clk`` and ``pclk``.
+
+The skew above includes the gated branches of the tree. The port budgets
+depend only on the registers on port paths, which the sign-off command holds
+within 5% of the period (47.2 ps) of the mean arrival. Their skew read 37.9
+ps at SS in run ``signoff_whole``.
+
+Clock slew
+~~~~~~~~~~
+
+With the constraints' ``BUFx2_ASAP7_75t_L`` at the pin, the edge at the pin
+has a slew of 19.7 ps (``clk``) and 57.1 ps (``pclk``) at SS, and 10.8 ps and
+29.4 ps at FF. The block's tree was closed with these edges, so the top's
+tree must deliver each clock to its pin with a slew no larger than these.
+
+The sign-off command allows 60 ps of clock slew at any register clock pin at
+TT. The layout tool reads at most 53.0 ps there (run ``clock_figures``), and
+this layout has not yet been judged by the sign-off command's ``clocks``
+check.
+
+Port budgets
+~~~~~~~~~~~~
 
 The input and output delays of each port, given in the interface document
 (Port timing), are the top's share of the path. They count from the mean
 clock arrival at the block's registers, so the top aligns its clock at the
-neighbouring registers with the block's insertion delay, which the Liberty
-views carry. After setup uncertainty, the block keeps this much of the
-period for its side of each port:
+neighbouring registers with the block's mean insertion delay above. After
+setup uncertainty, the block keeps this much of the period for its side of
+each port:
 
 =================================  ==============================
 interface                          inside the block
@@ -44,39 +215,60 @@ APB                                5000 - 30 - 2500 = 2,470 ps
 =================================  ==============================
 
 Inputs are assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and outputs to
-drive 10 fF. Minimum external delays are 0, so the block meets hold without
-help from the top. In functional mode the scan ports are timed with the ray
-port's 380 ps.
+drive 10 fF. Minimum external delays are 0, so the block meets hold at its
+ports without help from the top. In functional mode the scan ports are timed
+with the ray port's 380 ps.
 
-Resets and start-up
--------------------
+Resets
+------
 
 ``rst_n`` resets the core domain and ``presetn`` the APB slave. Both are
-active low, asserted asynchronously and released through a three-stage
-synchronizer inside the block, so either can be released at any time
-relative to its clock. The clock must run for three edges before the domain
-leaves reset.
+active low and asserted asynchronously. Each pin clears a three-stage
+synchronizer on its own clock, whose last stage resets the domain's flops
+synchronously, and each domain's handshake outputs are forced low as soon as
+its pin is low. The interface document (Reset) gives the behaviour edge by
+edge. Edge R is the first ``clk`` edge at which ``rst_n`` is high, and edge P
+the first ``pclk`` edge at which ``presetn`` is high.
 
-At power-up and after every core reset, software must write RECORD_BASE
-before rays can flow, and ``ray_ready`` stays low until it has. A write that
-ends with PSLVERR must be repeated, because the APB side sees the end of a
-core reset a few ``pclk`` cycles late. A core reset clears the cache and both
-counters, so no invalidate is needed after it. Software can tell that a
-core reset has happened from STATUS bit 0 (BASE_VALID), which reads 0 until
-the next base write.
+==============  ==============================  ===============================
+reset, alone    effect                          first access after it
+==============  ==============================  ===============================
+``rst_n``       All rays in the unit are lost   ``ray_ready`` stays low until
+                and their results never         RECORD_BASE has been written.
+                appear. The cache, the record   The first transfer on a core
+                base, BASE_VALID and both       port can complete at edge
+                counters are cleared. A         R + 3, and ``l1_rsp_ready`` is
+                request on the L1 port is       high by edge R + 4. APB
+                withdrawn. The bus              accesses end with PSLVERR and
+                pass-through is unaffected.     no effect until the APB side
+                                                sees the core's reset notice
+                                                end, 31 ``clk`` cycles after
+                                                edge R + 2 and up to three
+                                                ``pclk`` cycles later.
+``presetn``     The APB slave returns to idle   The first access completes
+                and an access in progress is    normally and can complete at
+                abandoned. A write in it may    edge P + 3. It can take more
+                or may not take effect.         wait states while the
+                Rays keep flowing, and the      abandoned access's handshake
+                registers and cache are kept.   returns to idle.
+==============  ==============================  ===============================
 
-A core reset loses all rays in the unit, and their results do not
-appear. Traversal, the result consumer and the L1 must therefore be reset with
-the core domain. An APB access in progress at a core reset ends with PSLVERR
-unless the core performed it before the reset, and none takes effect after
-the reset, so software repeats any access that ended with PSLVERR.
+Software repeats any access that ended with PSLVERR or that an APB reset
+abandoned. A domain leaves reset at edge R + 2 (P + 2), so each clock must
+run for at least three edges after its reset pin rises. When the pin rises
+close to an edge, the synchronizer can take it one edge later.
 
-An APB reset alone leaves rays flowing and keeps all registers. A write that
-is in progress when ``presetn`` falls may or may not take effect, and
-software repeats it.
+A reset pulse needs no minimum number of clock cycles, because the
+synchronizer is cleared as soon as the pin falls and then holds the domain
+in reset up to edge R + 2 (P + 2), however short the pulse. The pin must
+stay low for at least 0.5 ns, the shortest pulse of the ``short_reset``
+bench run, which is far above the minimum pulse width of the synchronizer's
+clear pin in the kit (about 30 ps at SS). The ``core_reset`` and
+``apb_reset`` bench runs reset each domain alone in mid-traffic and make an
+access in the first cycle after each reset.
 
-L1 port
--------
+Core reset and the L1
+~~~~~~~~~~~~~~~~~~~~~
 
 The L1 request and response ports belong to the core reset domain. A core
 reset must also cancel the unit's outstanding requests at the L1, and no beat
@@ -85,6 +277,8 @@ to tell such a beat from a beat for a new request to the same line, which it
 can make as soon as rays flow again, so a late beat would fill the line with
 another instance's record. The unit drops a beat for a line that is not
 pending, but this does not cover a line that has been requested again.
+Traversal, the result consumer and the L1 must therefore be reset with the
+core domain.
 
 Outside reset, the L1 must return exactly three beats for every request it
 takes, one of each beat number, with the request's id. Beats may come in any
@@ -92,81 +286,115 @@ order and interleave between lines, and the L1 may hold requests back with
 ``l1_req_ready`` for any time. The unit has at most one outstanding request
 per id and at most 64 in all. It takes one beat a cycle, except for single
 cycles in which ``l1_rsp_ready`` is low while an issue read has the record
-SRAMs. The byte layout of each beat is given in the interface document.
-
-Each request is for the 96 bytes of one instance record, at an address that
-is a multiple of 32, so a record can span two of the L1's own lines.
+SRAMs. Each request is for the 96 bytes of one instance record, at an
+address that is a multiple of 32, so a record can span two of the L1's own
+lines.
 
 APB
----
+~~~
 
-The APB slave runs on ``pclk`` and uses PREADY and PSLVERR. Every register
-lives in the core domain, so each access raises a request that crosses into
+Every register lives in the core domain, so each access crosses into
 ``clk`` through a two-stage synchronizer, is performed there, and returns an
-acknowledge through a two-stage synchronizer on ``pclk``. The four-phase
-handshake then returns to idle. An access therefore takes several ``pclk``
-cycles, and the count varies with the phase of the two clocks. ``clk`` must
-run while software makes accesses, except while the core domain is in reset,
-when every access ends with PSLVERR without a crossing. The number of wait
-states seen in the ``apb`` bench run is to be filled.
+acknowledge through a two-stage synchronizer on ``pclk``. An access
+therefore takes several ``pclk`` cycles, and the count varies with the phase
+of the two clocks. ``clk`` must run while software makes accesses, except
+while the core domain is in reset. The number of wait states has not been
+measured on the bench, and the master must accept any number.
 
-Bus pass-through
-----------------
+Power
+-----
 
-``bus_in[287:0]`` enters on the south edge and leaves as ``bus_out[287:0]``
-on the north edge two ``clk`` cycles later. The block does not read the bus.
-Stage one sits in rows by the south pins and stage two by the north pins,
-and each end has the 520 ps budget above. The flops have no reset and no
-clock gating, because the bus has no qualifier that the block may read, and
-``bus_out`` is unknown for the first two ``clk`` cycles. The top counts the
-two cycles in the L1-to-texture path.
+The block has one supply pair, VDD and VSS, and no power domains. Its pins
+are its M8 and M9 straps, which run across the core:
 
-Bit ``i`` of ``bus_in`` and bit ``i`` of ``bus_out`` lie at the same x, in
-ascending order from west to east, so the bus keeps its bit order and
-needs no crossing wires at the top. The pins alternate between M5 and M7
-within a band about 25 um wide, clear of the SRAMs and their pin channels.
-The x of each pin, and which layer bit 0 takes, are to be filled from the
-layout run, and the LEF is the reference.
+=====  =====  ============  ========  ================  ===============  ======
+layer  net    direction     width     pitch of the net  first strap      count
+=====  =====  ============  ========  ================  ===============  ======
+M8     VSS    east-west     1.6 um    10.8 um           y 4.86 um        14
+M8     VDD    east-west     1.6 um    10.8 um           y 10.26 um       14
+M9     VSS    north-south   1.6 um    10.8 um           x 4.86 um        21
+M9     VDD    north-south   1.6 um    10.8 um           x 10.26 um       21
+=====  =====  ============  ========  ================  ===============  ======
 
-Physical view
--------------
+The M8 straps run from x 2.16 to 227.88 um and the M9 straps from y 2.15 to
+151.46 um. A VDD strap and a VSS strap stand 5.4 um apart on each layer. The
+top's grid should use the same width and pitch on M8 and M9, with the block
+placed so that the top's straps of each net run on the block's own. They
+then cross the block on its pins. A grid of another pitch must stop at the
+outline and join the block's straps at its edges.
 
-The outline is a rectangle of aspect 1.5:1 with the long side east-west. The
-core is sized for 54% starting utilization. The block holds seven SRAM macros
-of the kit (five ``fakeram7_64x256`` and two ``fakeram7_64x28``).
+Static IR drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  ==========================================
-item                               value
-=================================  ==========================================
-die size                           to be filled from the layout run
-pin coordinates                    to be filled from the layout run (LEF)
-VDD and VSS strap positions        to be filled from the layout run (LEF)
-clock insertion delay              to be filled from the layout run
-scan chain lengths                 to be filled from the layout run
-power in the ``workload`` run      to be filled
-=================================  ==========================================
+The specification's limit is 3% of the supply on each rail, with each SRAM
+counted at 1.5 mW. In the chip the top's drop down to the block's pins and
+the block's own drop add, so the limit is shared between the two levels.
+The sign-off command measured the block's drop at TT (0.70 V) with every M9
+strap held at the supply, on the workload's activity:
 
-Pins by edge:
+=====  ====================  ========================================
+rail   block, from its pins  left for the top, down to the M9 pins
+=====  ====================  ========================================
+VDD    1.90% (13.3 mV)       1.10% (7.7 mV)
+VSS    1.21% (8.5 mV)        1.79% (12.5 mV)
+=====  ====================  ========================================
 
-=====  ==============================================================
-edge   ports
-=====  ==============================================================
-west   ray port
-east   result port
-south  L1 request and response ports, ``bus_in``
-north  ``bus_out``, APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, scan
-=====  ==============================================================
+The top's grid must keep its own drop at the block's M9 straps within these
+shares, at the block's power. The block draws 65.0 mW on the workload at TT,
+with the activity of the ``workload`` bench run (1,500 rays at full rate on
+a warm cache, one ray every six cycles). Both figures are from run
+``signoff_whole``, and the millivolts are the percentages of 0.70 V.
 
-Signals route on M1 to M7 inside the block, and the LEF blocks those layers
-over the whole outline, so no top-level signal can cross the block. That is
-why the L1 return bus passes through it. Power uses M8 and M9. The block's
-VDD and VSS pins are its M8 and M9 straps, and the top's grid connects to
-them from above or at the edges.
+Timing margins
+--------------
 
-Static IR drop inside the block stays within 3% of the supply on each rail,
-measured from its M8 and M9 pins with every SRAM counted at 1.5 mW. The
-drop of the chip's grid down to those pins adds to it, so the chip's IR
-drop budget must leave the block its 3%.
+=============================================  =========  ===================
+figure                                         value      run
+=============================================  =========  ===================
+worst setup slack, functional, SS              +21.6 ps   ``signoff_whole``
+worst hold slack, FF                           +10.3 ps   ``signoff_whole``
+skew of port registers, SS (47.2 ps allowed)   37.9 ps    ``signoff_whole``
+worst setup slack, SS, current layout          +17.7 ps   ``clock_figures``
+(layout tool)
+worst hold slack, FF, current layout           +10.5 ps   ``clock_figures``
+(layout tool)
+=============================================  =========  ===================
+
+The sign-off figures are those of the sign-off command, with extracted wires
+and 5% OCV. The last two rows are the layout tool's own timing of each
+corner alone on the layout that the clock figures describe.
+
+Timing at the top will not see these margins in full:
+
+- In flat timing of the chip, hold on paths inside a hardened ASAP7 block
+  has been seen 4 to 6 ps worse than in the block alone. The routed block
+  repairs hold below a 10 ps margin, so flat timing of the chip should read
+  at least about +4 ps of hold inside the block at FF.
+- The timing views are written from constraints without the driving cell of
+  the inputs. A view written with it counts the clock pin's driving cell
+  (about 25 ps) into every arc, and a top timed on such a view reads hold at
+  the block's ports about 23 ps better than flat timing does. The top's
+  timer applies its own drivers to the views.
+- The interface paths are timed by the top on the views, within the budgets
+  above. Paths inside the block are not in the views and rest on the block's
+  own sign-off.
+
+Estimates
+---------
+
+The kit provides only abstract views of its SRAM macros (LEF, and Liberty at
+one typical corner of 1.0 V and 25 C), so the GDS contains no layout for
+them. These figures rest on that typical view and are estimates:
+
+- slack on every path that starts or ends at an SRAM, at SS and FF, which
+  the constraints derate by 10% instead of 5%, and so the worst setup and
+  hold figures wherever such a path is the worst;
+- the stage delays of the stages that start at an SRAM output;
+- the clock arrival and slew at the SRAM clock pins;
+- the static IR drop and the power, in which each SRAM is counted at 1.5 mW.
+
+Every port is registered inside the block, and no timing arc of the views
+passes through an SRAM.
 
 Scan
 ----
@@ -180,102 +408,141 @@ shift      1            both at 10 ns (100 MHz), scan ports at 2.5 ns
 
 Every flop except the synchronizer stages is a mux-D scan flop, the bus
 flops included. ``scan_en`` enables every clock gate through its test pin.
-Chains 0 to 15 hold the ``clk`` flops, balanced to within one flop of each
-other, and chain 16 holds the ``pclk`` flops, on ``scan_in[16:0]`` and
-``scan_out[16:0]``. The chains are stitched by location after the first
-placement. Capture runs with ``scan_en`` low under the functional
-constraints. ``rst_n`` and ``presetn`` are held high during scan, so that
-the reset synchronizers, which are not in the chains, stay out of reset. In
-shift mode ``bus_out`` carries chain data. The hand-off contains no test
-patterns.
+Chains 0 to 15 hold the ``clk`` flops (832 or 833 each) and chain 16 holds
+the 73 ``pclk`` flops, on ``scan_in[16:0]`` and ``scan_out[16:0]``. The
+chains are stitched by location after the first placement. Capture runs with
+``scan_en`` low under the functional constraints. ``rst_n`` and ``presetn``
+are held high during scan, so that the reset synchronizers, which are not in
+the chains, stay out of reset. The hand-off contains no test patterns.
 
 Hand-off
 --------
 
-``make handoff`` builds the views from the routed database of the ECO
-stage and writes them to ``build/handoff``. One layout tool session writes
-the abstract, the netlist, the constraints, and the parasitics and timing
-view at SS. A second session writes the parasitics and timing view at FF.
+``make handoff`` builds the views from the routed database of the ECO stage
+and writes them to ``build/handoff``. Each timing view is written in a layout
+tool session that has its own mode and corner loaded alone, because with two
+corners loaded the fast view was seen to take the slow clock-to-output.
 
-=========================  ====================================================
-file                       contents
-=========================  ====================================================
-``solleret_itu.gds``       layout of the macro with the standard cells merged in
-``solleret_itu.lef``       outline, signal pins, VDD and VSS pins on M8 and
-                           M9, and obstructions over the whole outline on M1
-                           to M7
-``solleret_itu.v``         routed netlist with scan chains
-``solleret_itu_ss.lib``    timing view at SS (0.63 V, 100 C)
-``solleret_itu_ff.lib``    timing view at FF (0.77 V, 0 C)
-``solleret_itu_ss.spef``   parasitics of the routed design, SS session
-``solleret_itu_ff.spef``   parasitics of the routed design, FF session
-``solleret_itu.sdc``       functional constraints as the timing views saw them
-``stage_delays.txt``       worst path of every pipeline stage at SS, each
-                           between 471.5 and 943 ps
-``fanout.txt``             sinks of each datapath register, at most 24
-=========================  ====================================================
-
-Each timing view is written in a session that has its own corner loaded
-alone, because with both corners loaded the fast view was seen to take the
-slow clock-to-output. The views are written from the functional constraints
-with the ``set_driving_cell`` line removed, because the model writer adds
-the clock port's driving cell to every arc. The SDC in the hand-off is the
-layout tool's copy of those constraints, so the input driver that the block was
-closed with (``BUFx2_ASAP7_75t_L``) is not in it. Path exceptions with
-``-to`` are left out of the views by the model writer. They cover only the
-clock crossings inside the block, which no arc of the views passes. The
-shift mode has no timing view and no SDC in the hand-off.
+===============================  ==============================================
+file                             contents
+===============================  ==============================================
+``solleret_itu.gds``             layout of the macro with the standard cells
+                                 merged in
+``solleret_itu.lef``             outline, signal pins, VDD and VSS pins on M8
+                                 and M9, and obstructions over the whole
+                                 outline on M1 to M7
+``solleret_itu.v``               routed netlist with scan chains
+``solleret_itu_ss.lib``          functional timing view at SS (0.63 V, 100 C)
+``solleret_itu_ff.lib``          functional timing view at FF (0.77 V, 0 C)
+``solleret_itu_shift_ss.lib``    shift-mode timing view at SS
+``solleret_itu_shift_ff.lib``    shift-mode timing view at FF
+``solleret_itu_ss.spef``         parasitics of the routed design, SS session
+``solleret_itu_ff.spef``         parasitics of the routed design, FF session
+``solleret_itu.sdc``             functional constraints as the views saw them
+``solleret_itu_shift.sdc``       shift constraints as the views saw them
+``stage_delays.txt``             worst path of every pipeline stage at SS,
+                                 each between 471.5 and 943 ps
+``fanout.txt``                   sinks of each datapath register, at most 24
+===============================  ==============================================
 
 The kit has one set of extraction rules, so both SPEF files carry the same
-wire values, and they differ only in rounding. The stage-delay report is
-timed on the SS parasitics, and the fan-out report is read from the
-hand-off netlist.
+wire values. The SDC files are the layout tool's copies of the constraints
+without the ``set_driving_cell`` line, so the input driver that the block
+was closed with (``BUFx2_ASAP7_75t_L``) is not in them.
 
 ``make check-views`` compares the views with each other. The LEF pins must
 equal the netlist ports with the same directions, the signal pins must lie
 on M1 to M7 and the supply pins on M8 and M9, and M1 to M7 must be the only
-obstructed layers. Both Liberty views must hold the netlist ports with the
-same directions, mark ``clk`` and ``pclk`` as clocks, and give every output
-a smaller clock-to-output at FF than at SS. Clock-to-output is read from the
-late arcs at 10 fF and the smallest clock transition of each table.
-``make check-views-fails`` runs the check on five bad copies (an output pin
-turned into an input, VDD moved to M7, ``pclk`` not marked as a clock, a
-renamed pin in the FF view, and the SS view given as the FF view) and fails
-unless each is rejected with the rule that it breaks.
+obstructed layers. All four Liberty views must hold the netlist ports with
+the same directions, mark ``clk`` and ``pclk`` as clocks, and give every
+output a smaller clock-to-output at FF than at SS. The shift views must time
+each chain's scan ports on its own clock, and no view may have an arc on
+``scan_en``. ``make check-views-fails`` runs the
+check on bad copies of the views and fails unless each is rejected with the
+rule that it breaks.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A Liberty view carries the block's arcs but no port delay, driver or load,
+and the model writer drops every path exception written with ``-to`` or
+``-through``. The integrator keeps the rest as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - block constraint
+     - in the views
+     - what the top does
+   * - ``clk`` to ``pclk`` and back: ``set_max_delay -ignore_clock_latency``
+       943 ps and ``set_false_path -hold``
+     - left out
+     - Nothing when timing on the views, because no arc passes a crossing. In
+       flat timing the top applies the same two lines between the clocks that
+       drive ``clk`` and ``pclk``, for the paths that end in the block, and
+       declares no ``set_clock_groups`` between them, which would remove the
+       bound.
+   * - ``rst_n`` and ``presetn``: one period of the pin's own clock with
+       ``-ignore_clock_latency``, and no hold check
+     - a setup arc against ``clk`` or ``pclk`` in place of the bound
+     - The top treats both pins as asynchronous inputs and bounds the path
+       from its reset source to each pin in the same way. Where the source is
+       clocked by the pin's own clock, the setup arc serves.
+   * - ``scan_en`` held by case analysis (0 in func, 1 in shift)
+     - no arc on ``scan_en``
+     - The top holds ``scan_en`` at 0 in functional timing. Its switch
+       between shift and capture is timed flat or held stable (see
+       Shift-mode views).
+   * - port budgets, ``BUFx2_ASAP7_75t_L`` driver and 10 fF load
+     - left out
+     - The top times every interface path on the views with its own drivers
+       and loads, within the budgets.
+
+The rows on ``rst_n`` and ``scan_en`` were read from a functional view at FF
+written from the current layout (run ``clock_figures``).
+
+Shift-mode views
+~~~~~~~~~~~~~~~~
+
+The shift views are written from the shift constraints (both clocks at 10
+ns, ``scan_en`` held at 1), one session a corner, on the SPEF of that
+corner's functional session. A Liberty view holds no clock period, port
+delay or case value, so the shift views have the same pins and arcs as the
+functional views, and their figures agree within 0.06 ps. ``scan_in[15:0]``
+have setup and hold arcs and ``scan_out[15:0]`` clock-to-output arcs against
+``clk``, and chain 16 is timed against ``pclk``. ``bus_out``, which carries
+chain data in shift mode, keeps its ``clk`` arcs. The top times shift mode on
+these views with its own shift constraints.
+
+``scan_en`` has no arc in any view, and the block's sign-off holds it by case
+analysis in both modes, so it is not timed there either. An input delay that
+the top puts on it checks nothing. The top must time it flat on the hand-off
+netlist and SPEF with ``scan_en`` left free, or hold it stable around the
+switch between shift and capture. A view written from the shift constraints
+without the case, outside the recorded runs, gave setup of at most 194 ps and
+hold of at most 195 ps against ``clk`` at SS.
 
 Views delivered
 ~~~~~~~~~~~~~~~
 
-The delivered views come from the routed ECO database of the run named
-"port buffers" in the table of runs, with ``DOT_UNITS`` = 1. That database
-was built from a working tree on commit ``ab92166``, in which the layout
-scripts from the clock tree on were not yet committed.
+The LEF, the four Liberty views and the two reports are committed in
+``views/`` as generated files, and the sign-off command's ``rebuilt`` check
+compares them with the ones that ``make handoff`` builds. The figures below
+are those of the committed views, built from the routed layout of commit
+aa5fb25 by ``make views``.
 
 =====================================  =================================
 item                                   value
 =====================================  =================================
-die size                               230.04 x 153.36 um
-signal pins                            1,578 (M4 284, M5 506, M6 284,
-                                       M7 504)
-supply pins                            VDD and VSS, on M8 and M9
-LEF size                               247,652 bytes
-``clk`` to output, worst, SS           534.4 ps (``ray_ready``)
-``clk`` to output, worst, FF           310.7 ps (``ray_ready``)
-``pclk`` to output, worst, SS          209.5 ps (``apb_pready``)
-``pclk`` to output, worst, FF          109.7 ps (``apb_pready``)
+``clk`` to output, worst, SS           541.9 ps (``l1_rsp_ready``)
+``clk`` to output, worst, FF           302.0 ps (``ray_ready``)
+``pclk`` to output, worst, SS          239.1 ps (``apb_pready``)
+``pclk`` to output, worst, FF          126.4 ps (``apb_pready``)
+shift against functional views         within 0.02 ps on clock-to-output
 stage delays                           pass, 29 stages within 471.5 to
                                        943 ps
-largest fan-out                        24 sinks, pass
-view check                             pass, and fails on all five bad
+largest fan-out                        23 sinks, pass
+view check                             pass, and fails on all nine bad
                                        copies
 =====================================  =================================
-
-These views have not passed sign-off. A whole sign-off run on the same
-database was still in progress when they were written, and the README
-states the status.
-
-The kit provides only abstract views of its SRAM macros (LEF, and Liberty at
-one typical corner of 1.0 V and 25 C), so the GDS contains no layout for
-them, and timing figures through an SRAM at SS or FF are estimates.
-The netlist instantiates ``fakeram7_64x256`` and ``fakeram7_64x28``, for
-which the repository holds behavioural models for simulation.

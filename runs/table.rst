@@ -37,4 +37,7 @@ small SRAM grid        routed ECO       +21.8     0        +8.8      0         0
 base write barrier     routed ECO       +20.1     0        +3.4      0         0      20,095     ``review_barrier``
 packed arrays, ECO 10  routed ECO       +21.6     0        +10.3     0         0      20,280     ``review_barrier``
 SRAM and gate twins    routed ECO       +21.4     0        +10.4     0         0      20,234     ``signoff_whole``
+frozen outline         routed ECO       +4.4      0        +11.4     0         0      20,022     ``frozen_outline``
+frozen, gate leaf x8   routed ECO       +17.7     0        +10.5     0         0      20,050     ``frozen_outline``
+gate leaves x8         routed ECO       +22.3     0        +11.4     0         0      20,063     ``signoff_frozen``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
