@@ -11,12 +11,11 @@ handshakes and the outcome of every case in which requests meet are given in
 the Solleret-ITU interface document, and the registers in the Solleret-ITU
 register map.
 
-Unless a row names another run, the physical and clock figures below are
-those of the routed layout of commit a90f04c (run ``clock_figures``), and
-the sign-off figures are those of the whole sign-off run on the layout of
-commit 9929ac9 (run ``signoff_whole``). The two layouts differ, and the
-figures will be replaced by those of the sign-off run of the released
-layout. The LEF of the hand-off is the reference for every coordinate.
+The figures below are those of release 1.0 (commit ec3f2bc): the sign-off
+figures come from its release run (run ``release_1_0``), and the clock
+figures from ``make clock-figures`` on the same layout (run
+``clock_figures``). The LEF of the hand-off is the reference for every
+coordinate.
 
 Outline
 -------
@@ -160,10 +159,10 @@ the pin. Skew is the spread from the earliest to the latest register.
 ========  ======  ========  ======  ======  ======  ==============  ==========
 clock     corner  earliest  mean    latest  skew    SRAMs           worst slew
 ========  ======  ========  ======  ======  ======  ==============  ==========
-``clk``   SS      227.0     246.6   302.7   75.7    152.9 to 284.1  74.7
-``clk``   FF      136.2     149.2   179.4   43.2    96.5 to 168.0   42.6
-``pclk``  SS      87.8      88.5    89.2    1.5     none            20.0
-``pclk``  FF      48.2      49.3    50.4    2.2     none            12.1
+``clk``   SS      226.7     244.3   287.5   60.8    152.0 to 284.1  52.7
+``clk``   FF      136.2     148.0   172.0   35.8    96.2 to 168.0   28.7
+``pclk``  SS      87.2      88.2    88.9    1.7     none            21.0
+``pclk``  FF      48.0      49.3    50.4    2.4     none            12.1
 ========  ======  ========  ======  ======  ======  ==============  ==========
 
 The earliest, mean and latest arrival and the skew are over the register
@@ -172,28 +171,27 @@ and the slew is the worst at any register clock pin.
 
 The arrivals include the delay of the ``BUFx2_ASAP7_75t_L`` that drives each
 clock pin in the block's constraints. The tree's first buffers see the edge
-6.7 ps (``clk``) and 23.3 ps (``pclk``) after the pin at SS, and 4.0 and
-12.6 ps after it at FF. The top's timer puts its own driver in that place,
+6.7 ps (``clk``) and 22.9 ps (``pclk``) after the pin at SS, and 4.0 and
+12.4 ps after it at FF. The top's timer puts its own driver in that place,
 and the timing views, which are written without that buffer, carry the rest
 of the tree as the clock tree path of ``clk`` and ``pclk``.
 
 The skew above includes the gated branches of the tree. The port budgets
 depend only on the registers on port paths, which the sign-off command holds
-within 5% of the period (47.2 ps) of the mean arrival. Their skew read 37.9
-ps at SS in run ``signoff_whole``.
+within 5% of the period (47.2 ps) of the mean arrival. Their skew read 41.2
+ps at SS, 29.5 ps at TT and 22.4 ps at FF in run ``release_1_0``.
 
 Clock slew
 ~~~~~~~~~~
 
 With the constraints' ``BUFx2_ASAP7_75t_L`` at the pin, the edge at the pin
-has a slew of 19.7 ps (``clk``) and 57.1 ps (``pclk``) at SS, and 10.8 ps and
-29.4 ps at FF. The block's tree was closed with these edges, so the top's
+has a slew of 19.7 ps (``clk``) and 56.2 ps (``pclk``) at SS, and 10.8 ps and
+28.9 ps at FF. The block's tree was closed with these edges, so the top's
 tree must deliver each clock to its pin with a slew no larger than these.
 
 The sign-off command allows 60 ps of clock slew at any register clock pin at
-TT. The layout tool reads at most 53.0 ps there (run ``clock_figures``), and
-this layout has not yet been judged by the sign-off command's ``clocks``
-check.
+TT. It read at most 35.6 ps in run ``release_1_0``, and the layout tool
+reads 36.5 ps (run ``clock_figures``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -335,15 +333,15 @@ strap held at the supply, on the workload's activity:
 =====  ====================  ========================================
 rail   block, from its pins  left for the top, down to the M9 pins
 =====  ====================  ========================================
-VDD    1.90% (13.3 mV)       1.10% (7.7 mV)
-VSS    1.21% (8.5 mV)        1.79% (12.5 mV)
+VDD    1.22% (8.5 mV)        1.78% (12.5 mV)
+VSS    1.88% (13.2 mV)       1.12% (7.8 mV)
 =====  ====================  ========================================
 
 The top's grid must keep its own drop at the block's M9 straps within these
-shares, at the block's power. The block draws 65.0 mW on the workload at TT,
+shares, at the block's power. The block draws 64.7 mW on the workload at TT,
 with the activity of the ``workload`` bench run (1,500 rays at full rate on
 a warm cache, one ray every six cycles). Both figures are from run
-``signoff_whole``, and the millivolts are the percentages of 0.70 V.
+``release_1_0``, and the millivolts are the percentages of 0.70 V.
 
 Timing margins
 --------------
@@ -351,18 +349,17 @@ Timing margins
 =============================================  =========  ===================
 figure                                         value      run
 =============================================  =========  ===================
-worst setup slack, functional, SS              +21.6 ps   ``signoff_whole``
-worst hold slack, FF                           +10.3 ps   ``signoff_whole``
-skew of port registers, SS (47.2 ps allowed)   37.9 ps    ``signoff_whole``
-worst setup slack, SS, current layout          +17.7 ps   ``clock_figures``
-(layout tool)
-worst hold slack, FF, current layout           +10.5 ps   ``clock_figures``
-(layout tool)
+worst setup slack, functional, SS              +32.2 ps   ``release_1_0``
+worst hold slack, FF                           +10.6 ps   ``release_1_0``
+worst hold slack, SS                           +27.7 ps   ``release_1_0``
+skew of port registers, SS (47.2 ps allowed)   41.2 ps    ``release_1_0``
+worst setup slack, SS (layout tool)            +22.3 ps   ``signoff_frozen``
+worst hold slack, FF (layout tool)             +11.4 ps   ``signoff_frozen``
 =============================================  =========  ===================
 
 The sign-off figures are those of the sign-off command, with extracted wires
-and 5% OCV. The last two rows are the layout tool's own timing of each
-corner alone on the layout that the clock figures describe.
+and 5% OCV. The last two rows are the layout tool's own timing of the same
+layout after the ECO.
 
 Timing at the top will not see these margins in full:
 

@@ -104,3 +104,27 @@ Not checked
 * A session that cannot load its corner, and a database that does not
   exist, stop ``make clock-figures`` with an error (tried with a corner
   ``xx`` and a stage ``no_such``).
+
+Release layout
+--------------
+
+The layout of release 1.0 (commit ec3f2bc, every clock gate's leaf on a
+BUFx8) was measured in the same way, and the integration notes give its
+figures:
+
+.. code-block:: text
+
+   clock  sinks        pins      min     mean      max   spread  max slew  worst pin
+   ss:
+   clk    registers   13330    226.7    244.3    287.5     60.8      52.7  u_datapath.direction_hold[1][28]$_DFF_P_/CLK
+   clk    SRAMs           7    152.0    230.3    284.1    132.1      43.6  u_stash_tag.u_macro/clk
+   pclk   registers      80     87.2     88.2     88.9      1.7      21.0  u_apb.releasing$_SDFFE_PP0P_/CLK
+   pclk   port            1        -        -        -        -      56.2  pclk
+   ff:
+   clk    registers   13330    136.2    148.0    172.0     35.8      28.7  u_datapath.matrix_hold[1][1][12]$_DFF_P_/CLK
+   pclk   registers      80     48.0     49.3     50.4      2.4      12.1  u_apb.releasing$_SDFFE_PP0P_/CLK
+   tt:
+   clk    registers   13330    168.8    182.6    213.9     45.1      36.5  u_datapath.direction_hold[1][28]$_DFF_P_/CLK
+
+The latest ``clk`` register now arrives 43.2 ps after the mean at SS, where
+the slot gates' flops arrived 56.1 ps after it on BUFx4 leaves.

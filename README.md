@@ -11,84 +11,93 @@ closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout (230.04 by 153.36 um, M1 to M7 shown) of
-commit 23f17fe (run `signoff_whole` in `runs/`): the stash pair at the
-north-west corner, the reorder pair at the north-east corner, the record
-SRAMs on the south edge, and the bus band between record 1 and record 2.
+The picture is the routed layout of release 1.0 (230.04 by 153.36 um, M1 to
+M7 shown): the stash pair at the north-west corner, the reorder pair at the
+north-east corner, the record SRAMs on the south edge, and the bus band
+between record 1 and record 2.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run on the layout of
-commit 9929ac9 (run `signoff_whole` in `runs/`) passed 27 checks and failed
-`clocks`: 16 register clock pins had 83.5 ps of slew at TT against 60 ps.
-Commit 23f17fe gives the SRAM clock pins and three far-hung clock gates
-leaf buffers of their own. On that layout sign-off's TT timing (run
-`twin3_check`, whose `slack` and `electrical` checks pass) reads at most
-56.1 ps on any register clock pin, but its `clocks` check had not reached a
-verdict at this commit. The figures below are from the whole run unless a row
-says otherwise.
+The design is **signed off**. Release 1.0 (commit ec3f2bc, tag `v1.0`) was
+built by `make signoff` from a clean checkout, whose sign-off run and the
+release run (`signoff run signoff/solleret_itu.toml --release`) both ended
+in `SIGNOFF PASS solleret_itu: 30 passed; not applicable: frozen, antenna,
+levels, faults`, and whose project checks and hand-off view check passed
+(run `release_1_0` in `runs/`). Every figure below is from that release
+build unless its row names another run.
+
+The worst hold slack is +10.6 ps at FF and +27.7 ps at SS. Flat timing of a
+top over a block's netlist was seen to read hold inside the block 4 to 6 ps
+worse than the block alone, so a top should expect about 5 ps of hold margin
+at FF inside this block. The timing views are written without the input
+driving cell, which would otherwise make them read hold about 23 ps better
+than flat timing (`doc/integration.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, routed | no negative slack | sign-off `slack` passes (42 items); setup +21.6 ps at SS, hold +10.3 ps at FF | whole run, `review_barrier` |
+| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS; all 42 items pass | sign-off `slack` |
+| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | sign-off `clocks` |
+| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS, 29.5 at TT, 22.4 at FF | sign-off `clocks` |
 | cache-hit latency | at most 38 cycles | 35 cycles | bench `hit_latency` |
 | ray rate | 176.5 M rays/s | 6.000 cycles a ray, 176.7 M rays/s | bench `workload` |
-| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 667.5 to 927.8 ps | `make checks` on the final layout |
-| fan-out of datapath registers | at most 24 sinks | 24 | `make checks` on the final layout |
-| SLVT share | at most 25% of cells | 2.9% | `make checks` on the final layout |
-| utilization | 54% at the floorplan | 54.7% at the floorplan, 58.6% routed | `placed_timing`, `make checks` |
-| die outline | 1.5:1, long side east-west | 230.04 x 153.36 um | `placed_timing` |
-| static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.90% (VDD), 1.21% (VSS); power 65.0 mW on the workload at TT | sign-off `ir` and `power`, whole run |
-| size | about 52,000 cells planned | 65,563 cells at DOT_UNITS = 1 (13,410 registers) | synthesis of commit 0458189 |
-| routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 global overflow against tracks; sign-off `routing`, `drc` and `lvs` pass | whole run |
-| scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` on the final layout |
-| arithmetic | bit-exact against the model | every unit and bench result exact | `make test` |
+| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 661.8 to 920.4 ps | `make checks` |
+| fan-out of datapath registers | at most 24 sinks | 23 | `make checks` |
+| SLVT share | at most 25% of cells | 3.2% | `make checks` |
+| die outline | frozen at 230.04 x 153.36 um, at most 35,279 um2 | 230.04 x 153.36 um, 35,278.9 um2 | sign-off `goals` |
+| utilization | 54% at the floorplan | 54.8% at the floorplan, 59.6% routed | floorplan stage, sign-off |
+| static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.22% (VDD), 1.88% (VSS) | sign-off `ir` |
+| power | reported | 64.7 mW on the workload at TT, 31.6 mW of it in the SRAMs | sign-off `power` |
+| size | about 52,000 cells planned | 65,556 cells in synthesis (13,410 registers) | sign-off `size` |
+| routing, DRC, LVS | M1 to M7, no violation | 0 router violations; sign-off `routing`, `drc` and `lvs` pass | sign-off |
+| scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` |
+| function | bit-exact against the model | 12 bench runs and 24 gate-level runs pass; coverage 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| hand-off views | committed views equal the built ones | 7 of 7 equal; view check passes | sign-off `rebuilt`, `make handoff` |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and register documents, the review
 table with both reviews' cases, the bit-exact reference model with its
-containment self-test, the Murphi models of the cache protocol (with the
-base write barrier), the full RTL at one dot-product unit, the unit benches
-and the twelve-run testbench (all pass in Verilator), coverage and mutants
-in the sign-off command's RTL checks, the flow from synthesis to GDS with
-its routed ECO stage, and the project's own checks (floorplan and scan,
-utilization, Vt mix, stage delays, fan-out, scan flush, unknowns after
-reset, hand-off view consistency), each seen to fail on a planted fault.
+containment self-test, the Murphi models of the cache protocol, the full RTL
+at one dot-product unit, the unit benches and the twelve-run testbench
+(Verilator and the four-state simulator), the flow from synthesis to GDS in
+the frozen outline with its routed ECO stage, the hand-off views for both
+modes at SS and FF (committed in `views/`), the integration notes, and the
+project's own checks, each seen to fail on a planted fault. The sign-off
+command passes every check with an empty `signoff/pending`.
 
-The second review's three cases are answered in the review table: the base
-write is now a barrier between record tables (RTL change 09bc3d5, bench run
-`base_barrier`), a short core reset during an APB write was already safe
-through the core's reset notice (bench run `short_reset`), and a tiny
-negative offset already flushed outward (special case of the model and
-bench).
+Open, and not failing any check:
 
-Open, listed in `signoff/pending` with its figure and cause:
-
-- Clock slew at TT: the fix of commit 23f17fe has not been judged by the
-  sign-off command's `clocks` check (it needs the timing audit, about an
-  hour), so no whole run has passed.
-
-Also open, and not failing any check:
-
-- The hold margin at FF is 10 ps in this block; timing at the top can read
-  hold 4 to 6 ps worse than the block alone.
-- A base write that an APB reset drops during its wait is specified but not
-  covered by a bench run.
-- DOT_UNITS = 2 is not run by the bench, which cannot override parameters;
-  the unit benches cover the datapath at both counts.
+- The sign-off runs passed with notes that say what they did not judge: the
+  DRC deck ran on 77 of the die's 384 windows, and 47,900 markers in 13 rules
+  that stock blocks also break were not judged; ASAP7 has no LVS deck, so
+  the GDS's metal and vias were traced to the cells' pins; the equivalence
+  of the routed netlist rests on random cycles for 468 of 42,281 compare
+  points (`make equivalence` proves the stitched netlist in full); SRAM
+  timing, power and IR drop rest on typical-only views.
+- Two mutants survive the mutant check (the leading-one flag of bits 119 and
+  118, and the eligible flag of slot 10); `tb/README.rst` gives the argument
+  that no input reaches them and what has been proved by machine.
+- `scan_en` has no arc in the timing views and is held by case analysis in
+  both sign-off modes, so the switch between shift and capture is not timed
+  in the block; the integration notes say how the top covers it.
+- Port skew passes with 6 ps to spare, and hold at FF with 10.6 ps.
+- DOT_UNITS = 2 is not run by the top-level bench, which cannot override
+  parameters; the unit benches cover the datapath at both counts.
 - The size is 26% above the planned 52,000 cells; the specification corrects
   the plan.
 - The clock tree's wires keep double spacing only, since the router dropped
   double width.
+- The release run was started beside `make signoff`'s own sign-off run on
+  the same build, not after it (`runs/release_1_0.rst`).
 
 ## Building and testing
 
 The test command is `make test`: the model self-test, the unit benches and
-the top-level bench. CI (`.ci/run`) also runs the sign-off command's RTL
-checks and `make flow-ci` (synthesis and layout through the stitched
-placement, the floorplan check, the planted-fault checks, the early sign-off
-and equivalence).
+the top-level bench. CI (`.ci/run`) runs it together with the sign-off
+command's RTL checks (lock, design, bench, coverage, mutants) and `make
+flow-ci` (synthesis and layout through the stitched placement, the floorplan
+check with its bad copies, the planted faults of the flow, the early
+sign-off and equivalence).
 
 | target | what it does |
 |---|---|
@@ -100,12 +109,15 @@ and equivalence).
 | `make synth` ... `make eco`, `make final` | one flow stage each, rerun when its inputs change; `final` writes the DEF, netlist, GDS and picture |
 | `make flow-ci` | the flow through global placement and its checks |
 | `make checks`, `make check-fails` | the project's own checks, and each one's planted fault |
-| `make handoff` | LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS, stage-delay and fan-out reports |
-| `make signoff` | the whole flow, the sign-off command, the project's checks and the hand-off |
+| `make handoff`, `make views` | LEF, Liberty for both modes at SS and FF, netlist, SPEF, SDC, GDS and the two reports; `views` copies the committed ones into `views/` |
+| `make clock-figures` | insertion delay, skew and slew of both clocks per corner |
+| `make signoff` | the whole flow, the hand-off, the sign-off command and the project's checks; its last line is the verdict, and it fails unless that is SIGNOFF PASS with every check passing |
 
-The project's own checks are listed in `doc/checks.rst`. The project needs
-Verilator, OpenROAD, KLayout, Python 3 with NumPy, the ASAP7 kit and the
-OpenROAD flow's ASAP7 platform, the `signoff` command, which is the project's
+A release is `make signoff` from a clean checkout with an empty `build/`,
+then `signoff run signoff/solleret_itu.toml --release`. The project's own
+checks are listed in `doc/checks.rst`. The project needs Verilator,
+OpenROAD, KLayout, Python 3 with NumPy, the ASAP7 kit and the OpenROAD
+flow's ASAP7 platform, the `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence
 tools, which `tools/README.rst` lists with their versions and the steps they
 run. `build/` holds every result and is never committed.
@@ -119,4 +131,5 @@ run. `build/` holds every result and is never committed.
 - `doc/design_review.rst`: the review findings of the plan and their tests.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/checks.rst`: the project's own checks.
+- `views/`: the committed hand-off views (generated).
 - `runs/`: the table of runs and a record of each run that decided something.
