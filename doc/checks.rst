@@ -177,21 +177,18 @@ reset alone, and resets in mid-traffic, to the testbench.
 Results
 -------
 
-On the placed design of the run recorded as Placed timing at SS, with the
-stitched netlist of the same run, and on the RTL for the reset check:
+On the routed design of release 1.0 (run ``release_1_0``), as ``make
+signoff`` ran them on the final DEF and netlist with the ECO stage's SS
+parasitics, and on the RTL for the reset check:
 
 ==============  ===================================================  =======
 check           figure                                               verdict
 ==============  ===================================================  =======
-utilization     56.1% (54.7% after the scan swap)                    report
-threshold mix   3.3% SLVT of 68,610 logic cells                      pass
-stage delays    29 stages from 611.4 ps (issue read) to 893.9 ps     pass
-                (offset 1), wires estimated from placement
-fan-out         23 sinks at most, on 13,408 register outputs         pass
+utilization     59.6% (54% at the start)                             report
+threshold mix   3.2% SLVT of 82,767 logic cells                      pass
+stage delays    29 stages from 661.8 ps (issue read) to 920.4 ps     pass
+                (reciprocal 2), propagated clocks, extracted wires
+fan-out         23 sinks at most                                     pass
 scan shift      17 chains of 73 to 833 flops, 256 bits each          pass
-reset X         no unknown sample, result at 135.5 ns                pass
+reset X         no unknown sample in 3,577, result at 135.5 ns       pass
 ==============  ===================================================  =======
-
-The stage delays use ideal clocks and estimated wires until the routed
-design is checked, and the fan-out counts the placed netlist, not the routed
-one that the specification names.
