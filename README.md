@@ -74,9 +74,13 @@ Open, and not failing any check:
   of the routed netlist rests on random cycles for 468 of 42,281 compare
   points (`make equivalence` proves the stitched netlist in full); SRAM
   timing, power and IR drop rest on typical-only views.
-- Two mutants survive the mutant check (the leading-one flag of bits 119 and
-  118, and the eligible flag of slot 10); `tb/README.rst` gives the argument
-  that no input reaches them and what has been proved by machine.
+- Two mutants survive the sign-off command's mutant check (the leading-one
+  flag of bits 119 and 118, and the eligible flag of slot 10). `make
+  mutant-proofs` proves both equal to the design by induction (74 runs as
+  expected, about 27 minutes on four threads, outside CI); the cache proof
+  rests on two intake rules that are checked in all twelve bench runs
+  (`make mutant-environment`) but not proved. `tb/README.rst` gives the
+  details.
 - `scan_en` has no arc in the timing views and is held by case analysis in
   both sign-off modes, so the switch between shift and capture is not timed
   in the block; the integration notes say how the top covers it.
@@ -109,6 +113,7 @@ sign-off and equivalence).
 | `make synth` ... `make eco`, `make final` | one flow stage each, rerun when its inputs change; `final` writes the DEF, netlist, GDS and picture |
 | `make flow-ci` | the flow through global placement and its checks |
 | `make checks`, `make check-fails` | the project's own checks, and each one's planted fault |
+| `make mutant-proofs`, `make mutant-environment` | proofs that the two surviving mutants equal the design, and the bench check of the proofs' intake rules (outside CI) |
 | `make handoff`, `make views` | LEF, Liberty for both modes at SS and FF, netlist, SPEF, SDC, GDS and the two reports; `views` copies the committed ones into `views/` |
 | `make clock-figures` | insertion delay, skew and slew of both clocks per corner |
 | `make signoff` | the whole flow, the hand-off, the sign-off command and the project's checks; its last line is the verdict, and it fails unless that is SIGNOFF PASS with every check passing |
