@@ -238,3 +238,95 @@ cases were then run on the design as it stood.
        and the model self-test's offset flush corners, which the mutant that
        flushes toward zero fails.
      - passes: the ``special`` run and ``make model-selftest``
+
+Review of change 1
+------------------
+
+Change 1 (release 1.1) adds CACHE_DISABLE and is made as a functional ECO on
+the routed release 1.0 database. Its plan was reviewed independently before
+its design work, against the requirements, the release 1.0 specification,
+register map, protocol check and RTL. Each finding was shown with a failing
+case, and the plan was fixed as below. The rows continue the numbering of
+this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 6 26 24 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 15
+     - Synthesizing the patched RTL and carrying the changed registers'
+       fan-in cones into the layout rebuilds nearly all of the lookup stage:
+       the 64 line states, the 64 slot states, the hit and miss events and
+       the bypass, thousands of placed release 1.0 cells. Either all of them
+       become exceptions to the frozen placement, so that the placement
+       check says nothing of the cache, or the stage in which run
+       ``clock_figures`` found the design's worst setup path
+       (``u_cache.retry_line`` to a line state) is rebuilt from unsized
+       gates.
+     - high
+     - The ECO edits the routed release 1.0 netlist by script with the
+       smallest change that gives the function: the CONTROL flop, the APB
+       decode and read terms, and disable terms on the line-state side of
+       the lookup, clear of the tag compare. Release 1.0 cells stay where
+       they are, timing repair touches new cells only, and the sign-off
+       command's equivalence checks prove the result against the patched
+       RTL.
+     - The placement and clock_tree items of the change's [frozen] table,
+       with only the listed exceptions. Equivalence of the ECO netlist with
+       the patched RTL. The lookup stage in the stage-delay report of the
+       ECO layout.
+     - planned
+   * - 16
+     - Release 1.0 has no spare cells, so the ECO places new cells and fills
+       again, and release 1.1 changes the base layers, which the plan had
+       said it would not.
+     - high
+     - The plan states that release 1.1 is a full mask set, and that the ECO
+       keeps the signed-off placement, clock tree and routing.
+     - The change's [frozen] table and the ECO run record (``eco1``) state
+       which layers changed.
+     - planned
+   * - 17
+     - Keeping the row "pending, tag T: attach" while the bit is set lets a
+       ray read beats requested before its lookup. With the bit set, ray A
+       takes line 5 and beats 0 and 1 of its fill arrive. Ray B on instance 5
+       then attaches to the pending line and reads two beats that were
+       written before it was looked up.
+     - medium
+     - With the bit set, a pending line of the ray's own instance also makes
+       the slot wait for the lock. The retry replaces the complete line and
+       requests it again.
+     - The message model with the bit free to change between any two steps,
+       and its invariant that every ray reads only the request its lookup
+       allows, which the variants ``messages_disabled_attach`` and
+       ``pipeline_disabled_attach`` fail. Bench run TBD: two rays on one
+       instance while the bit is set, counting requests per instance.
+     - model passes (``make model``), bench planned
+   * - 18
+     - The pipeline model of release 1.0 takes 242 s at 4.1 million states
+       (Protocol check, Results). A bit that can change in any cycle doubles
+       its clock rules and, held as state, its states, which takes the run
+       past five minutes and past the 600 s limit of ``make model``.
+     - medium
+     - The bit is in the message model in full, and in the pipeline model in
+       a separate run at one cache line and two instances, where the
+       changed rows collide. The Protocol check says what that run leaves
+       out.
+     - ``make model``, each run under five minutes.
+     - passes: ``make model``, longest run 262 s (``pipeline``), cache
+       disable run 6 s
+
+The review of change 1 also worked through these cases without finding a
+fault: the changed rows for a valid line against an invalidate, a last beat,
+the issue of a last reader and a retry in the same cycle, the replacement of
+complete lines only, so that each take or replace requests once, stale
+lines, bounded waits with no deadlock of the stash, the base write barrier,
+the counters, the core reset clearing the bit and an APB reset alone keeping
+it, the crossing of the new flop under the bound for its clock, and the new
+flop as a listed clock-tree exception on a ``clk`` chain.

@@ -2,11 +2,12 @@ Solleret-ITU interface
 ======================
 
 The unit takes rays on its west edge and returns one result for each ray on
-its east edge, in the order in which the rays were accepted. Instance records
-are fetched from the L1 on the south edge. Software sets the record base,
-invalidates the instance cache and reads the hit and miss counters over APB
-on the north edge. The SM's L1 return bus passes through the unit from south
-to north. Every port is registered inside the block.
+its east edge, in the order in which the rays were accepted. Instance
+records are fetched from the L1 on the south edge. Software sets the record
+base, invalidates the instance cache, reads the hit and miss counters and,
+from release 1.1, can take the cache out of use, all over APB on the north
+edge. The SM's L1 return bus passes through the unit from south to north.
+Every port is registered inside the block.
 
 Ports
 -----
@@ -119,7 +120,8 @@ L1 request port
 
 A request is made for a line when a ray takes or replaces it at its lookup.
 A ray that finds its own instance's line pending attaches to it and makes no
-request.
+request. While CACHE_DISABLE is 1 (release 1.1) no ray attaches to a line or
+hits it, and each ray makes its own request (see Cache disable).
 
 ============  ===============================================================
 field         value
@@ -229,6 +231,61 @@ every such ray. A ray that misses becomes ready for issue in the cycle
 after its line's third beat is written. From then on it is served like a
 hit, behind any older rays.
 
+Cache disable
+-------------
+
+Change 1, from release 1.1. CONTROL.CACHE_DISABLE takes the instance cache
+out of use. Release 1.0 has no CONTROL register and answers an access to
+offset 0x014 with PSLVERR.
+
+While the bit is 1, a ray whose index holds a valid or pending line of its
+own instance is handled as if the line held another instance:
+
+- If the line is complete and no ray attached to it is still to issue, the
+  ray replaces it at once and makes a request.
+- Otherwise the ray waits until the line is complete and every ray attached
+  to it has issued. It is then retried, replaces the line and makes a
+  request.
+
+A ray whose index holds an invalid line, a stale line or another instance's
+line is handled as with the bit at 0. A ray that is attached to its line by
+a lookup made while the bit is 1 has taken or replaced the line itself. Its
+record comes from the three beats of its own request, made at that lookup,
+and never from beats that were requested before it. When the records in
+memory do not change, results and their order are the same as with the bit
+at 0. Rays on one instance are then served one after another, each after an
+L1 round trip of its own, so the rate follows the L1's latency.
+
+A ray whose lookups all fall while the bit is 1 makes exactly one request,
+at the address and id of its own instance. With the bit held at 1 from
+before the first ray is accepted until the last result has been taken, the
+L1 takes exactly as many requests as rays were accepted. The rule that at
+most one request per id is outstanding still holds, so a second request for
+an index is presented only after the three beats of the first have been
+taken. Every ray whose intake lookup falls while the bit is 1 counts as a
+miss, and HIT_COUNT does not change.
+
+A write of CONTROL is performed in one core cycle, after the setup cycle of
+its access and before the access completes (see APB port), and does not wait
+for rays in flight. Every lookup in a later core cycle sees the new value.
+A ray accepted after the access has completed is therefore looked up with
+the new value. A ray accepted earlier may be looked up with either value,
+and a ray that waits for a locked line is retried with the value in force at
+its retry. Rays already attached to a line and fills in progress are not
+affected, and a change of the bit never retries a waiting ray early.
+
+A core reset clears the bit, and CONTROL reads 0 afterwards. Software that
+keeps the cache out of use across a core reset writes CONTROL again before
+RECORD_BASE, since ``ray_ready`` stays low until RECORD_BASE has been
+written and no ray is then looked up with the cache in use. A CONTROL write
+that ends with PSLVERR while the APB side sees the core domain in reset has
+no effect. The first access after that notice has ended completes normally.
+An APB reset alone keeps the bit, and rays go on being looked up with it.
+The first access after an APB reset completes normally, and a read of
+CONTROL then returns the value from before the reset. A CONTROL write in
+progress at an APB reset may or may not take effect, and software repeats
+it.
+
 Reset
 -----
 
@@ -251,8 +308,8 @@ transfer completed at an earlier edge is lost with the rest of the state.
 
 The reset loses all rays held by the unit, including one on the result port,
 which is withdrawn without a transfer. A request on the L1 request port is
-withdrawn the same way. The cache lines, the record base, BASE_VALID and both
-counters are cleared. After the reset:
+withdrawn the same way. The cache lines, the record base, BASE_VALID, both
+counters and, in release 1.1, CONTROL are cleared. After the reset:
 
 - ``ray_ready`` stays low until RECORD_BASE has been written. A ray held on
   the port across the reset is accepted only after that write.
@@ -284,10 +341,10 @@ from the first ``pclk`` edge with ``presetn`` low. An access in progress is
 abandoned, and a write in it may or may not take effect in the core domain.
 Software repeats a write that an APB reset abandoned.
 
-Rays keep flowing. The record base, BASE_VALID, the counters and the cache
-are kept. The first access after the APB reset completes normally, but it can
-take more wait states while the handshake of the abandoned access returns to
-idle.
+Rays keep flowing. The record base, BASE_VALID, the counters, CONTROL
+(release 1.1) and the cache are kept. The first access after the APB reset
+completes normally, but it can take more wait states while the handshake of
+the abandoned access returns to idle.
 
 Requests that meet
 ------------------
@@ -374,6 +431,33 @@ requests meet on one address or resource, the outcome is as follows.
      - ``ray_ready`` rises after the write has taken effect in the core
        domain, before the access completes or after. Those rays are served
        from the new base.
+   * - Two rays on one instance while CACHE_DISABLE is 1 (release 1.1)
+     - Two requests, for the same address and id. The second ray waits until
+       the first ray's line is complete and the first ray has issued, then
+       replaces the line. Its request is presented only after the three
+       beats of the first request have been taken. Both rays count as
+       misses, the results leave in acceptance order, and the second result
+       is computed from the beats of the second request.
+   * - A ray on its own instance's complete line, with no ray left to issue
+       from it, while CACHE_DISABLE is 1 (release 1.1)
+     - The ray replaces the line at once and makes one request, as a miss.
+   * - CACHE_DISABLE set while lines are pending, locked or stale (release
+       1.1)
+     - Rays already attached are served from the fill that they attached
+       to, and a stale line keeps its rays and its beats. A ray looked up
+       after the write at such an index waits for the lock and then makes a
+       request of its own, even for the same instance.
+   * - CACHE_DISABLE set or cleared while rays wait for a locked index
+       (release 1.1)
+     - Each waiting ray is retried when the line is unlocked, as with the
+       bit unchanged, and follows the value in force at its retry. With 1 it
+       replaces the line and makes a request. With 0 it is looked up as
+       usual, and on a complete line of its own instance it hits without a
+       request. It was counted at intake and is not counted again.
+   * - An invalidate or a RECORD_BASE write while CACHE_DISABLE is 1
+       (release 1.1)
+     - As with the bit at 0. A CONTROL write never meets a RECORD_BASE
+       write, because APB performs one access at a time.
 
 Port timing
 -----------

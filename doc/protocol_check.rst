@@ -9,7 +9,9 @@ Requests and fills, Invalidate, Issue, Memory access priority and Retirement
 leave them open, and the cases in which the rules as first written fail. The
 RTL and the testbench follow the rules given here. The base write rules (5
 and 12) were checked later, when a base write was made a barrier between
-two record tables (section Base write).
+two record tables (section Base write). The CACHE_DISABLE bit of change 1
+(release 1.1) was checked in both models before its RTL patch was written
+(rules 13 to 15 and section Change 1).
 
 Models
 ------
@@ -21,7 +23,10 @@ a base write, its completion and a core reset. Beats come in any order and
 interleave between lines. The L1 returns the record of the address that was
 requested, tagged with the instance and with the base in force when the
 request was sent, and on a core reset it drops every request still queued.
-Each ray carries the base in force when it was accepted.
+Each ray carries the base in force when it was accepted. CACHE_DISABLE is a
+free input: one rule flips it and is enabled in every state, so the bit can
+change between any two steps, even while a base write waits, which APB
+itself never does. A core reset clears it.
 
 The pipeline model steps the unit one clock cycle per rule. Each cycle it
 updates the line table, the slot table, the retry choice, the request, the
@@ -34,18 +39,30 @@ invalidate takes effect and whether ``res_ready`` is high. A base write is
 taken up between two cycles and holds the ray port from the next cycle on.
 Rays, request and fill carry the base as in the message model.
 
-=====================  ==================  ==================
-size                   message model       pipeline model
-=====================  ==================  ==================
-slots                  3                   3
-cache lines            2                   2
-instances per index    2                   2
-beats per line         3, any order        3, in order
-record tables (base)   2                   2
-issue spacing          none                3 cycles
-issue to box test      none                4 cycles
-core reset             yes, separate run   no
-=====================  ==================  ==================
+The pipeline model keeps the bit at 0 in its main run. A separate run
+(``pipeline_cache_disable``, switch ``-DCACHE_DISABLE``) cuts the cache to
+one line, so that every ray of the two instances meets the changed rows at
+one index, and adds a rule that flips the bit between any two cycles. The
+lookups of the next cycle see the new value, as they see a CONTROL write
+performed in the cycle before. The drain holds the bit at the value it had
+when the drain started.
+
+=====================  ==================  ==================  ==================
+size                   message model       pipeline model      pipeline model,
+                                                               cache disable run
+=====================  ==================  ==================  ==================
+slots                  3                   3                   3
+cache lines            2                   2                   1
+instances per index    2                   2                   2
+beats per line         3, any order        3, in order         3, in order
+record tables (base)   2                   2                   2
+issue spacing          none                3 cycles            3 cycles
+issue to box test      none                4 cycles            4 cycles
+core reset             yes, separate run   no                  no
+CACHE_DISABLE          free at every step  0                   free between
+                                                               cycles, held in
+                                                               the drain
+=====================  ==================  ==================  ==================
 
 Both models check the same properties:
 
@@ -61,7 +78,15 @@ Both models check the same properties:
   that is not invalid comes from the table in force now, so no line of an
   older table survives a base write (invariant "lines in use hold the
   current table"). In the pipeline model the ray's stash entry is written
-  before issue reads it.
+  before issue reads it. Every ray reads only the request that its lookup
+  allows (invariant of that name). Each take of a line starts a new request
+  generation, which the request, its beats and the line carry, and each
+  attached ray keeps the generation that it may read: the fill of the line
+  that it found or took, or with the bit set only a request made at or after
+  its lookup. The check is made on every ray waiting for its fill and when a
+  ray becomes ready. One bit is enough, because a generation is held only
+  while a fill is incomplete and the beats of a complete line count as older
+  than any later lookup, so the check adds no states.
 - Order: results leave in arrival order, each exactly once, and the output
   register is only loaded with a slot that is done and has not yet left.
 - Progress: every ray retires and every base write completes. The message
@@ -78,7 +103,14 @@ serves a ray, a ray waiting behind a stale or locked line, two fills at
 once, a fill write or stash write held by the issue read, a retry meeting
 intake at the lookup port, a reorder read with a result behind it, two
 rays in the datapath, a base write waiting for a fill, for a ray parked
-behind a fill, or (pipeline model) for a ray in the input register.
+behind a fill, or (pipeline model) for a ray in the input register. With
+the bit, they also fail a run that never reaches a lookup with the bit set
+replacing its own instance's line, a ray waiting for its own instance's
+pending line or valid line with the bit set, a ray still waiting for its own
+instance's line after the bit has been cleared, or a stale line taking a
+fill while the bit is set. At one line a fill write never meets an issue
+read (a line with a ray ready to issue is complete and stays locked until
+that ray has issued), so the cache disable run leaves that cover out.
 
 Rules fixed by the check
 ------------------------
@@ -132,6 +164,17 @@ The following rules complete the sections named above.
    arrives, because APB makes one access at a time. ``ray_ready`` is low
    from the cycle in which the write is taken up to the cycle in which it
    completes, both included.
+#. The lookup reads CACHE_DISABLE as it stood at the start of the cycle,
+   with the line table. A write performed in one cycle applies to the
+   lookups of the next cycle on. A retry reads the bit as it stands at the
+   retry, not as it stood at the ray's intake.
+#. With the bit at 1 a line of the ray's own instance is locked in exactly
+   the cases in which another instance's line is, so the retry rule of the
+   specification's section Lookup is unchanged and does not read the bit. A change of the
+   bit retries no waiting ray.
+#. A CONTROL write is neither a barrier nor an invalidate. Rays attached
+   before it keep their line and are served from its fill, stale lines keep
+   their rays and beats, and no lookup waits for the write.
 
 Cases that failed as first written
 ----------------------------------
@@ -208,6 +251,67 @@ model reports a deadlock at the first drain cycle. If the write then also
 stops waiting for the input register, that ray is looked up after the base
 changes and reads the new table. Rule 12 removes both cases.
 
+Change 1: cache disable
+-----------------------
+
+The CACHE_DISABLE rule as change 1 states it (specification, Cache disable)
+passed both models as first written, given rules 13 to 15. In the message
+model the bit, flipped between any two steps, never strands a ray or a base
+write, never leaves a line with a wrong reader count or a second request on
+the way, and never lets a ray attached by a lookup with the bit set read a
+beat requested before that lookup. The cache disable run of the pipeline
+model found no failure at the cycle level either, with lookups in the cycle
+of a last beat, of a last reader's issue and of an invalidate.
+
+Writing the models needed these decisions, which the specification now
+states:
+
+- The bit is read at each lookup, retries included, from the start of the
+  cycle (rule 13). A ray accepted with the bit set and retried after it has
+  been cleared hits or attaches as usual. It can then read a request made
+  before its intake lookup, which the rule allows, because the lookup that
+  attached it was made with the bit clear. The property is therefore stated
+  for the lookup that attaches the ray, not for its intake.
+- A change of the bit retries no parked ray (rule 14). A ray parked on its
+  own instance's line waits for the line to unlock, whatever the bit does in
+  the meantime.
+- A CONTROL write does not wait for rays in flight and does not invalidate
+  (rule 15). The model lets the bit change in any state, and no property
+  needed more.
+- The counters are not modelled. Counting at the intake lookup, as a miss
+  while the bit is set, is the specification's rule and is left to the
+  testbench.
+
+Three broken forms of the new rows fail the models. Their shortest traces,
+with one thread, are the cases below, and each is to become a testbench
+case.
+
+**A pending line of the same instance is attached to.** This is the design
+review's case for the rule (Review of change 1). The trace sets the bit
+while the first base write waits, which only the model allows, and a write
+after the base write gives the same case. Ray A on instance 0 takes line 0
+and ray B on instance 0 attaches to it while it is pending. The request is
+sent and beat 0 is written, which B now holds although it was requested
+before B's lookup. The message model fails "every ray reads only the request
+its lookup allows" (``messages_disabled_attach``). In the pipeline model A
+is looked up with the bit clear in cycle 2 and requested in cycle 3. B
+enters the input register in cycle 4, when beat 0 is taken, the bit is set
+after that cycle, and in cycle 5 B attaches while beat 0 is written
+(``pipeline_disabled_attach``).
+
+**A valid line of the same instance is hit.** With the bit set, A takes
+line 0, its three beats are written, and B on instance 0 hits the valid line
+while A is still to issue, reading A's beats at once. Both models fail at
+that lookup (``messages_disabled_hit``, ``pipeline_disabled_hit``). In the
+pipeline model the bit is clear while A misses (cycle 2), the beats are
+taken in cycles 4 to 6, B enters the input register in cycle 7, the bit is
+set after that cycle, and B hits in cycle 8, in which A issues.
+
+**A valid line of the same instance is replaced while it has readers.** If
+the disable term drops the "no readers" condition, B of the case above
+replaces line 0 while A is still attached. The message model fails "reader
+count matches attached slots" (``messages_disabled_replace_locked``).
+
 Broken variants
 ---------------
 
@@ -217,7 +321,10 @@ Each check was seen to fail on a deliberately broken rule.
 variant                                     model     first failure
 ==========================================  ========  ==================================================
 invalidate makes pending lines invalid      both      attached slots own their line
-lookup replaces a line with readers         both      attached slots own their line
+lookup replaces a line with readers         both      attached slots own their line. The message model
+                                                      can also report reader count matches attached
+                                                      slots first, on the ray's own instance's line
+                                                      with the bit set, depending on the threads
 L1 keeps its queue over a core reset        message   second request for a line whose fill is still on
                                                       the way
 retirement at the head, as written          pipeline  output register loaded with a slot that has left
@@ -231,33 +338,54 @@ input register held during a base write     pipeline  deadlock, a ray left in th
                                                       (``pipeline_intake_held``)
 input register held and not waited for      pipeline  ready rays find the table they were accepted under
                                                       (``pipeline_barrier_ignores_intake``)
+cache disabled, pending own line attached   both      every ray reads only the request its lookup
+                                                      allows (``messages_disabled_attach``,
+                                                      ``pipeline_disabled_attach``)
+cache disabled, valid own line hit          both      ray reads a request older than its lookup allows
+                                                      (``messages_disabled_hit``,
+                                                      ``pipeline_disabled_hit``)
+cache disabled, own line with readers       message   reader count matches attached slots
+replaced                                              (``messages_disabled_replace_locked``)
 ==========================================  ========  ==================================================
 
 Results
 -------
 
-The figures below come from ``make model`` (runs messages, messages_reset
-and pipeline) with 2 threads on the project machine, on the models with
-the base write barrier. Every run reports no error and reaches every cover.
-The models as they stood before the barrier were run the same way just
-before the change, for comparison. ``make model-variants`` ended with each
-of the 13 variants failing as expected, none of them in more than 37 s.
+The figures below come from ``make model`` with 2 threads on the project
+machine, on the models with change 1, while other jobs kept the machine's
+load between 14 and 18. Every run reports no error and reaches every
+cover. The columns for release 1.0 repeat the figures that this document
+gave for the same runs before change 1.
 
-===============  ============  ============  ======  ============  ======
-run              states        rules fired   time    states        time
-                                                     before        before
-===============  ============  ============  ======  ============  ======
-messages         497,225       2,005,945     27 s    1,076,974     51 s
-messages_reset   497,225       2,503,170     12 s    1,076,974     33 s
-pipeline         4,146,300     24,990,738    242 s   2,073,150     164 s
-===============  ============  ============  ======  ============  ======
+=======================  ==========  ===========  =====  ===========  =====
+run                      states      rules fired  time   states,      time,
+                                                         release 1.0  1.0
+=======================  ==========  ===========  =====  ===========  =====
+messages                 1,051,690   5,272,296    65 s   497,225      27 s
+messages_reset           1,051,690   6,323,986    34 s   497,225      12 s
+pipeline                 4,146,300   24,990,738   262 s  4,146,300    242 s
+pipeline_cache_disable   156,456     850,224      6 s    none
+=======================  ==========  ===========  =====  ===========  =====
 
-The message model is smaller than before, because every ray is now bound
-to one table and a base write leaves no line of the old table behind. The
-pipeline model doubles, because a base write can be taken up in any of its
-states. Its run took 227 s and 242 s in two runs of the same state space
-on the shared machine, four fifths of the 300 s limit that the runs then
-had, so the limit is now 600 s.
+The message model doubles with change 1, because the bit is one more free
+state bit, and the generation check adds no states. The main pipeline run
+has the same states as before, since it keeps the bit at 0. Its time rose
+from 242 s to 262 s with the load on the machine and a state of 200 bits in
+place of 170, and stays under five minutes. The cache disable run is small
+because one line leaves one index for the two instances.
+``make model-variants`` ended with each of the 18 variants failing as
+expected. The longest was ``pipeline_wake_on_last_beat`` at 44 s, which
+needs the drain to find its deadlock, and every variant of change 1 failed
+within 1 s.
+
+The base write barrier changed the models earlier. Before it the message
+model had 1,076,974 states (51 s, and 33 s with reset) and the pipeline
+model 2,073,150 (164 s). The message model became smaller, because every
+ray is bound to one table and a base write leaves no line of the old table
+behind. The pipeline model doubled, because a base write can be taken up
+in any of its states. Its run took 227 s and 242 s in two runs of the same
+state space on the shared machine, four fifths of the 300 s limit that the
+runs then had, so the limit is now 600 s.
 
 Limits of the check
 -------------------
@@ -288,3 +416,28 @@ does there.
   1024 in the design. The rules have no counter or pointer that these sizes
   would wrap at a different point, except the slot ring, which the models
   wrap.
+- CACHE_DISABLE is free at every step only in the message model, which has
+  no cycles. The pipeline model's main run keeps it at 0, and its cache
+  disable run has one line. With the bit, a second line, the lowest-index
+  choice among waiting requests, beats of two lines interleaved and a
+  fill write that meets an issue read (which needs two lines) are therefore
+  checked only in the message model or, for the last, not at all. The
+  cache disable run keeps 3 slots and 2 instances at its one index, which
+  is a one-bit tag against the design's 10 bits.
+- The cache disable run holds the bit through the drain, so its progress
+  check covers a bit that stays as it was when the environment went quiet.
+  Progress with the bit still changing is covered by the message model's
+  liveness property.
+- A CONTROL write is one event in the core domain. Its APB crossing, its
+  error answer while the core domain is in reset and its meeting with an
+  APB reset are not modelled. The message model lets the bit change while a
+  base write waits, which APB never does, so that run checks more states
+  than the unit can reach.
+- The hit and miss counts with the bit set are not modelled.
+- Successive requests for one line start from the same generation value,
+  because a complete line drops its generation. A beat of an earlier
+  request that arrived after the line had been taken again would therefore
+  pass the generation check. Such a beat is excluded by the checks that no
+  second request is sent while beats of the first can still arrive and that
+  every fill on the way belongs to its line, which the variant
+  ``messages_l1_keeps_queue`` fails, not by the generation.

@@ -29,7 +29,8 @@ offset_multiply    u_offset                        -o times 1/d per axis, rounde
 plane_unit         u_plane[4 x DOT_UNITS]          one plane distance per cycle each
 box_test           u_box                           t-near, t-far, hit mask, child order
 reorder_buffer     u_reorder                       result store, in-order retirement
-apb_registers      u_apb                           APB slave, clock crossing, base, counters
+apb_registers      u_apb                           APB slave, clock crossing, base, counters,
+                                                   control (release 1.1)
 bus_passthrough    u_bus                           two flop stages on the L1 return bus
 sram_64x256        u_stash_ray, u_record0..2,      single-port 64 x 256 memory wrapper
                    u_reorder_result
@@ -66,21 +67,21 @@ zero.
 
 Beat 2 layout:
 
-============  ===========================================================
-bits          field
-============  ===========================================================
-48c+7:48c     child c, x low plane (c = 0 to 3)
-48c+15:48c+8  child c, x high plane
-48c+23:48c+16 child c, y low plane
-48c+31:48c+24 child c, y high plane
-48c+39:48c+32 child c, z low plane
-48c+47:48c+40 child c, z high plane
-199:192       scale exponent x, signed
-207:200       scale exponent y, signed
-215:208       scale exponent z, signed
-219:216       child-valid mask, bit c for child c
-255:220       reserved
-============  ===========================================================
+=============  ===========================================================
+bits           field
+=============  ===========================================================
+48c+7:48c      child c, x low plane (c = 0 to 3)
+48c+15:48c+8   child c, x high plane
+48c+23:48c+16  child c, y low plane
+48c+31:48c+24  child c, y high plane
+48c+39:48c+32  child c, z low plane
+48c+47:48c+40  child c, z high plane
+199:192        scale exponent x, signed
+207:200        scale exponent y, signed
+215:208        scale exponent z, signed
+219:216        child-valid mask, bit c for child c
+255:220        reserved
+=============  ===========================================================
 
 A plane byte ``q`` on axis ``a`` stands for the exact value ``q * 2^s_a``.
 Reserved bits are ignored.
@@ -310,24 +311,33 @@ One lookup is made per cycle, either for a new ray at intake or for a retry
 of a waiting slot. A retry has priority, and intake waits a cycle when it
 loses. For a ray with tag ``T`` at index ``i``:
 
-=========================================  ======================  ===========
-line ``i``                                 action                  slot
-=========================================  ======================  ===========
-valid, tag ``T``                           attach                  ready
-pending, tag ``T``                         attach                  wait_fill
-invalid                                    take line, request      wait_fill
-valid, other tag, no readers               replace, request        wait_fill
-valid, other tag, readers                  none                    wait_lock
-pending, other tag                         none                    wait_lock
-stale                                      none                    wait_lock
-=========================================  ======================  ===========
+==============================  =============  ==================  ===========
+line ``i``                      CACHE_DISABLE  action              slot
+==============================  =============  ==================  ===========
+valid, tag ``T``                0              attach              ready
+valid, tag ``T``, no readers    1              replace, request    wait_fill
+valid, tag ``T``, readers       1              none                wait_lock
+pending, tag ``T``              0              attach              wait_fill
+pending, tag ``T``              1              none                wait_lock
+invalid                         0 or 1         take line, request  wait_fill
+valid, other tag, no readers    0 or 1         replace, request    wait_fill
+valid, other tag, readers       0 or 1         none                wait_lock
+pending, other tag              0 or 1         none                wait_lock
+stale                           0 or 1         none                wait_lock
+==============================  =============  ==================  ===========
+
+The CACHE_DISABLE column belongs to change 1 (release 1.1). Release 1.0 has
+no such bit, and its lookup is the rows for 0. With the bit at 1 a valid or
+pending line of tag ``T`` is handled as a line of another tag (section Cache
+disable).
 
 Taking or replacing a line sets its tag to ``T``, its state to pending and
 its beat mask to zero, and marks the line as needing a request. Attaching
 increments the reader count.
 
 A ray counts as a hit when line ``i`` is valid with tag ``T`` at its intake
-lookup and as a miss otherwise. A retry is not counted again.
+lookup and CACHE_DISABLE is 0, and as a miss otherwise. A retry is not
+counted again.
 
 A line is unlocked when it has no readers and is not pending. A slot in
 wait_lock becomes eligible for a retry when its line is unlocked. Each cycle
@@ -389,6 +399,38 @@ the wait, and results still leave the unit. Software that moves the record
 table writes the base alone; an invalidate is neither needed nor harmful.
 An invalidate write keeps the rule above and does not wait.
 
+Cache disable
+~~~~~~~~~~~~~
+
+Change 1 (release 1.1). The CACHE_DISABLE bit of CONTROL is one flop in the
+core domain (``u_apb.cache_disable``). A core reset clears it, and a CONTROL
+write loads it in the cycle in which the core domain performs the access.
+The lookup reads the bit with the line table as both stood at the start of
+the cycle, so a write applies to every lookup from the next cycle on. A
+retry is a lookup like any other and reads the bit as it stands at the
+retry.
+
+The bit masks the valid and pending terms of the found line's state, not the
+tag compare, which ends the lookup's longest path. A valid line of tag ``T``
+with no readers is then replaceable, and a valid line with readers or a
+pending line is locked, as for another tag. A ray parked on its own
+instance's line therefore becomes eligible by the same rule as any parked
+ray, when the line is complete and has no readers. Its retry replaces the
+line and requests it once, and since only a complete line is replaced, no
+request for an index is made while beats of the previous request for it can
+still arrive. A ray attached by a lookup with the bit at 1 has therefore
+taken or replaced its line itself, and reads only the beats of its own
+request.
+
+The bit is not a barrier. It only narrows what a lookup may attach to, so a
+write needs no wait and no invalidate. Rays already attached keep their line
+and are served from its fill, and stale lines are unchanged. A ray parked
+while the bit is 1 is not retried when the bit is cleared. It waits for the
+lock like any parked ray, and its retry then hits or attaches as usual.
+Invalidate, base write, fill, issue and retirement do not read the bit.
+These rules were model-checked before the RTL patch was written, with the
+bit free to change between any two steps (Protocol check, Change 1).
+
 Issue
 ~~~~~
 
@@ -428,7 +470,10 @@ The rules above were completed by a model check of the miss, fill,
 invalidate, replay and retirement protocol before the instance cache was
 written. The completed rules, the models and the cases that failed as first
 written are in the document Protocol check, and the RTL follows
-them.
+them. The cache disable of change 1 was checked in the same models before
+its RTL patch was written. The check found no failure of the rule as the
+change states it, and three broken forms of the rule fail it. What the
+check decided and what its runs leave out are in the same document.
 
 Clocks, resets and crossings
 ----------------------------
@@ -449,18 +494,20 @@ before that edge is lost with the rest of the state.
 
 A core reset empties the stash, the reorder buffer, the slot states, the
 line states and tags, the request queue and the output register, and clears
-the record base, its valid flag and both counters. ``ray_ready`` stays low
-after a core reset until the record base has been written. The L1 port
-belongs to the core reset domain: a core reset also cancels the unit's
-outstanding requests at the L1, and no beat for a request made before the
-reset arrives after it. The bus pass-through flops have no reset.
+the record base, its valid flag, both counters and, in release 1.1, the
+CACHE_DISABLE bit. ``ray_ready`` stays low after a core reset until the
+record base has been written. The L1 port belongs to the core reset domain:
+a core reset also cancels the unit's outstanding requests at the L1, and no
+beat for a request made before the reset arrives after it. The bus
+pass-through flops have no reset.
 
-An APB reset alone returns the APB slave to idle and leaves rays flowing. An
-access in progress at an APB reset is abandoned. If its request had reached
-the core domain, the core completes it and the APB side ignores the
-acknowledge. A base write that is still waiting for accepted rays to read
-their records is dropped instead, with no effect, when its request falls,
-because the held write data may change from then on; intake then resumes.
+An APB reset alone returns the APB slave to idle and leaves rays flowing.
+The CACHE_DISABLE bit of release 1.1 is kept. An access in progress at an
+APB reset is abandoned. If its request had reached the core domain, the core
+completes it and the APB side ignores the acknowledge. A base write that is
+still waiting for accepted rays to read their records is dropped instead,
+with no effect, when its request falls, because the held write data may
+change from then on; intake then resumes.
 
 Every APB access reaches the core domain through one four-phase request and
 acknowledge handshake with two-stage synchronizers each way. The address,
@@ -571,3 +618,8 @@ which adds two registers and about 200 cells. The sign-off rtl check then
 paired the bits of unpacked arrays in the dot product and the box test
 with the wrong synthesized registers, and commit 0458189 packed those
 arrays, with no change of function.
+
+Change 1, the cache disable of release 1.1, leaves the frozen RTL as it is.
+Its RTL change is a patch that the build applies to a copy of the sources,
+and its layout is a functional ECO on the routed release 1.0 database, so
+that release 1.0 can still be rebuilt and signed off.

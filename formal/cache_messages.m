@@ -24,6 +24,7 @@ type
     line: line_id;
     tag: tag_id;
     version: version_id;
+    request_generation: boolean;
   end;
 
   line_entry: record
@@ -32,17 +33,20 @@ type
     mask: beat_mask;
     readers: slot_count;
     need_request: boolean;
+    generation: boolean;
   end;
 
   stored_beat: record
     tag: tag_id;
     version: version_id;
+    generation: boolean;
   end;
 
   l1_request: record
     busy: boolean;
     tag: tag_id;
     version: version_id;
+    generation: boolean;
     sent: beat_mask;
   end;
 
@@ -57,6 +61,7 @@ var
   base_valid: boolean;
   barrier: boolean;
   new_base: version_id;
+  cache_disable: boolean;
 
 function complete(mask: beat_mask): boolean;
 begin
@@ -96,6 +101,7 @@ begin
   undefine slots[s].line;
   undefine slots[s].tag;
   undefine slots[s].version;
+  undefine slots[s].request_generation;
 end;
 
 -- the record SRAM keeps its data in the design, but nothing may read an
@@ -107,6 +113,7 @@ begin
   undefine lines[l].mask;
   lines[l].readers := 0;
   lines[l].need_request := false;
+  undefine lines[l].generation;
   undefine records[l];
 end;
 
@@ -115,7 +122,30 @@ begin
   l1[l].busy := false;
   undefine l1[l].tag;
   undefine l1[l].version;
+  undefine l1[l].generation;
   undefine l1[l].sent;
+end;
+
+-- a request generation tells the fill that a ray took apart from a request
+-- that was already there at its lookup. it is held only while the fill is
+-- incomplete, and the beats of a complete line count as older than any later
+-- lookup, so that the check adds no states
+function next_generation(l: line_id): boolean;
+begin
+  if !isundefined(lines[l].generation) then
+    return !lines[l].generation;
+  elsif l1[l].busy then
+    return !l1[l].generation;
+  end;
+  return true;
+end;
+
+procedure drop_generation(l: line_id);
+begin
+  undefine lines[l].generation;
+  for b: beat_id do
+    undefine records[l][b].generation;
+  end;
 end;
 
 procedure release_stale(l: line_id);
@@ -129,6 +159,8 @@ procedure take_line(s: slot_id);
 var l: line_id;
 begin
   l := slots[s].line;
+  lines[l].generation := next_generation(l);
+  slots[s].request_generation := lines[l].generation;
   lines[l].state := pending;
   lines[l].tag := slots[s].tag;
   for b: beat_id do
@@ -140,24 +172,84 @@ begin
   slots[s].state := wait_fill;
 end;
 
+-- with the cache disabled, a valid or pending line of the same instance
+-- is treated as a line of another instance
+function hit_allowed(): boolean;
+begin
+#ifdef DISABLED_HIT
+  return true;
+#else
+  return !cache_disable;
+#endif
+end;
+
+function attach_allowed(): boolean;
+begin
+#ifdef DISABLED_ATTACH
+  return true;
+#else
+  return !cache_disable;
+#endif
+end;
+
+-- each attached ray keeps the generation of the request it may read. with
+-- the cache enabled that is the fill of the line it found or took, with the
+-- cache disabled only a request made at or after its lookup
+function reads_own_request(s: slot_id): boolean;
+var l: line_id;
+begin
+  l := slots[s].line;
+  return forall b: beat_id do
+    lines[l].mask[b]
+    -> (isundefined(records[l][b].generation)
+        ? isundefined(slots[s].request_generation)
+        : (!isundefined(slots[s].request_generation)
+           & records[l][b].generation = slots[s].request_generation))
+  end;
+end;
+
+procedure make_ready(s: slot_id);
+begin
+  assert reads_own_request(s) "ray reads a request older than its lookup allows";
+  slots[s].state := ready;
+  undefine slots[s].request_generation;
+end;
+
 procedure lookup(s: slot_id);
 var l: line_id;
 var t: tag_id;
+var fresh: boolean;
 begin
   l := slots[s].line;
   t := slots[s].tag;
-  if lines[l].state = valid & lines[l].tag = t then
+  fresh := next_generation(l);
+  if lines[l].state = valid & lines[l].tag = t & hit_allowed() then
     lines[l].readers := lines[l].readers + 1;
-    slots[s].state := ready;
-  elsif lines[l].state = pending & lines[l].tag = t then
+    if cache_disable then
+      slots[s].request_generation := fresh;
+    elsif !isundefined(lines[l].generation) then
+      slots[s].request_generation := lines[l].generation;
+    end;
+    make_ready(s);
+  elsif lines[l].state = pending & lines[l].tag = t & attach_allowed() then
     lines[l].readers := lines[l].readers + 1;
     slots[s].state := wait_fill;
+    if cache_disable then
+      slots[s].request_generation := fresh;
+    else
+      slots[s].request_generation := lines[l].generation;
+    end;
   elsif lines[l].state = invalid then
     take_line(s);
   elsif lines[l].state = valid & lines[l].readers = 0 then
+    cover "lookup with the cache disabled replaces its own instance's line" cache_disable & lines[l].tag = t;
     take_line(s);
 #ifdef REPLACE_LOCKED
   elsif lines[l].state = valid then
+    take_line(s);
+#endif
+#ifdef DISABLED_REPLACE_LOCKED
+  elsif lines[l].state = valid & lines[l].tag = t then
     take_line(s);
 #endif
   else
@@ -190,6 +282,7 @@ begin
   base_valid := false;
   barrier := false;
   undefine new_base;
+  cache_disable := false;
 end;
 
 -- ray arrival
@@ -242,6 +335,7 @@ begin
       l1[l].busy := true;
       l1[l].tag := lines[l].tag;
       l1[l].version := base;
+      l1[l].generation := lines[l].generation;
       for b: beat_id do
         l1[l].sent[b] := false;
       end;
@@ -257,9 +351,11 @@ ruleset l: line_id; b: beat_id do
   ==>
   var tag: tag_id;
   var version: version_id;
+  var generation: boolean;
   begin
     tag := l1[l].tag;
     version := l1[l].version;
+    generation := l1[l].generation;
     l1[l].sent[b] := true;
     if complete(l1[l].sent) then
       clear_l1(l);
@@ -269,16 +365,18 @@ ruleset l: line_id; b: beat_id do
       assert lines[l].tag = tag "beat of another instance written into a line";
       records[l][b].tag := tag;
       records[l][b].version := version;
+      records[l][b].generation := generation;
       lines[l].mask[b] := true;
       if complete(lines[l].mask) then
         for s: slot_id do
           if slots[s].state = wait_fill & slots[s].line = l then
-            slots[s].state := ready;
+            make_ready(s);
           end;
         end;
         if lines[l].state = pending then
           lines[l].state := valid;
         end;
+        drop_generation(l);
       end;
     end;
   end;
@@ -354,6 +452,14 @@ ruleset v: version_id do
   end;
 end;
 
+-- CONTROL.CACHE_DISABLE, a free input that may change between any two steps
+rule "cache disable written"
+  true
+==>
+begin
+  cache_disable := !cache_disable;
+end;
+
 -- no line is locked once the barrier clears, so every line can be dropped
 rule "base write completes"
   barrier & barrier_clear()
@@ -389,6 +495,7 @@ begin
   base_valid := false;
   barrier := false;
   undefine new_base;
+  cache_disable := false;
 end;
 #endif
 
@@ -426,6 +533,11 @@ invariant "every incomplete line has its fill on the way"
     incomplete_fill(l) -> (lines[l].need_request | l1[l].busy)
   end;
 
+invariant "every ray reads only the request its lookup allows"
+  forall s: slot_id do
+    slots[s].state = wait_fill -> reads_own_request(s)
+  end;
+
 #ifndef CORE_RESET
 invariant "every fill on the way belongs to its line"
   forall l: line_id do
@@ -461,3 +573,25 @@ cover "base write waits for a ray parked behind a fill"
 
 cover "base write waits for a fill"
   barrier & exists s: slot_id do slots[s].state = wait_fill end;
+
+cover "ray waits for its own instance's pending line with the cache disabled"
+  cache_disable & exists s: slot_id do
+    slots[s].state = wait_lock & lines[slots[s].line].state = pending & lines[slots[s].line].tag = slots[s].tag
+  end;
+
+cover "ray waits for its own instance's valid line with the cache disabled"
+  cache_disable & exists s: slot_id do
+    slots[s].state = wait_lock & lines[slots[s].line].state = valid & lines[slots[s].line].tag = slots[s].tag
+  end;
+
+cover "cache enabled again while a ray waits for its own instance's line"
+  !cache_disable & exists s: slot_id do
+    slots[s].state = wait_lock
+    & (lines[slots[s].line].state = pending | lines[slots[s].line].state = valid)
+    & lines[slots[s].line].tag = slots[s].tag
+  end;
+
+cover "stale line takes a fill with the cache disabled"
+  cache_disable & exists s: slot_id do
+    slots[s].state = wait_fill & lines[slots[s].line].state = stale
+  end;

@@ -2,7 +2,11 @@
 
 const
   SLOT_COUNT: 3;
+#ifdef CACHE_DISABLE
+  LINE_COUNT: 1;
+#else
   LINE_COUNT: 2;
+#endif
   TAG_COUNT: 2;
   BEAT_COUNT: 3;
   ISSUE_SPACING: 3;
@@ -32,6 +36,7 @@ type
     tag: tag_id;
     version: version_id;
     stashed: boolean;
+    request_generation: boolean;
   end;
 
   line_entry: record
@@ -40,11 +45,13 @@ type
     mask: beat_mask;
     readers: slot_count;
     need_request: boolean;
+    generation: boolean;
   end;
 
   stored_beat: record
     tag: tag_id;
     version: version_id;
+    generation: boolean;
   end;
 
   -- the L1 returns the beats of a line in order here, which the message
@@ -53,6 +60,7 @@ type
     busy: boolean;
     tag: tag_id;
     version: version_id;
+    generation: boolean;
     sent: beat_count;
   end;
 
@@ -69,6 +77,7 @@ type
     beat: beat_id;
     tag: tag_id;
     version: version_id;
+    generation: boolean;
   end;
 
   slot_register: record
@@ -94,6 +103,7 @@ type
     reorder_read: slot_register;
     output: slot_register;
     load_next: slot_id;
+    cache_disable: boolean;
   end;
 
 var
@@ -209,6 +219,7 @@ begin
   undefine u.slots[s].tag;
   undefine u.slots[s].version;
   undefine u.slots[s].stashed;
+  undefine u.slots[s].request_generation;
 end;
 
 -- the record SRAM keeps its data in the design, but nothing may read an
@@ -220,6 +231,7 @@ begin
   undefine u.lines[l].mask;
   u.lines[l].readers := 0;
   u.lines[l].need_request := false;
+  undefine u.lines[l].generation;
   undefine u.records[l];
 end;
 
@@ -228,7 +240,66 @@ begin
   u.l1[l].busy := false;
   undefine u.l1[l].tag;
   undefine u.l1[l].version;
+  undefine u.l1[l].generation;
   undefine u.l1[l].sent;
+end;
+
+-- a request generation tells the fill that a ray took apart from a request
+-- that was already there at its lookup. it is held only while the fill is
+-- incomplete, and the beats of a complete line count as older than any later
+-- lookup, so that the check adds no states
+function next_generation(var u: unit_state; l: line_id): boolean;
+begin
+  if !isundefined(u.lines[l].generation) then
+    return !u.lines[l].generation;
+  elsif u.l1[l].busy then
+    return !u.l1[l].generation;
+  end;
+  return true;
+end;
+
+procedure drop_generation(var u: unit_state; l: line_id);
+begin
+  undefine u.lines[l].generation;
+  for b: beat_id do
+    undefine u.records[l][b].generation;
+  end;
+end;
+
+-- each attached ray keeps the generation of the request it may read. with
+-- the cache enabled that is the fill of the line it found or took, with the
+-- cache disabled only a request made at or after its lookup
+function reads_own_request(var u: unit_state; s: slot_id): boolean;
+var l: line_id;
+begin
+  l := u.slots[s].line;
+  return forall b: beat_id do
+    u.lines[l].mask[b]
+    -> (isundefined(u.records[l][b].generation)
+        ? isundefined(u.slots[s].request_generation)
+        : (!isundefined(u.slots[s].request_generation)
+           & u.records[l][b].generation = u.slots[s].request_generation))
+  end;
+end;
+
+-- with the cache disabled, a valid or pending line of the same instance
+-- is treated as a line of another instance
+function hit_allowed(): boolean;
+begin
+#ifdef DISABLED_HIT
+  return true;
+#else
+  return !now.cache_disable;
+#endif
+end;
+
+function attach_allowed(): boolean;
+begin
+#ifdef DISABLED_ATTACH
+  return true;
+#else
+  return !now.cache_disable;
+#endif
 end;
 
 procedure clear_register(var r: slot_register);
@@ -241,18 +312,36 @@ end;
 -- with the changes written into the next state
 procedure lookup(var next: unit_state; s: slot_id; l: line_id; t: tag_id);
 var line: line_entry;
+var fresh: boolean;
 begin
   line := now.lines[l];
-  if line.state = valid & line.tag = t then
+  fresh := next_generation(now, l);
+  if line.state = valid & line.tag = t & hit_allowed() then
     next.lines[l].readers := next.lines[l].readers + 1;
     next.slots[s].state := ready;
-  elsif line.state = pending & line.tag = t then
+    if now.cache_disable then
+      next.slots[s].request_generation := fresh;
+    elsif !isundefined(line.generation) then
+      next.slots[s].request_generation := line.generation;
+    end;
+    assert reads_own_request(next, s) "ray reads a request older than its lookup allows";
+    undefine next.slots[s].request_generation;
+  elsif line.state = pending & line.tag = t & attach_allowed() then
     next.lines[l].readers := next.lines[l].readers + 1;
     next.slots[s].state := wait_fill;
+    if now.cache_disable then
+      next.slots[s].request_generation := fresh;
+    else
+      next.slots[s].request_generation := line.generation;
+    end;
 #ifdef REPLACE_LOCKED
   elsif line.state = invalid | line.state = valid then
 #else
   elsif line.state = invalid | (line.state = valid & line.readers = 0) then
+#endif
+#ifdef CACHE_DISABLE
+    cover "lookup with the cache disabled replaces its own instance's line"
+      now.cache_disable & line.state = valid & line.tag = t;
 #endif
     next.lines[l].state := pending;
     next.lines[l].tag := t;
@@ -261,8 +350,10 @@ begin
     end;
     next.lines[l].readers := next.lines[l].readers + 1;
     next.lines[l].need_request := true;
+    next.lines[l].generation := fresh;
     undefine next.records[l];
     next.slots[s].state := wait_fill;
+    next.slots[s].request_generation := fresh;
   else
     next.slots[s].state := wait_lock;
   end;
@@ -293,6 +384,7 @@ begin
   undefine now.fill.beat;
   undefine now.fill.tag;
   undefine now.fill.version;
+  undefine now.fill.generation;
   now.issue_wait := 0;
   for k: stage_id do
     clear_register(now.datapath[k]);
@@ -300,6 +392,7 @@ begin
   clear_register(now.reorder_read);
   clear_register(now.output);
   now.load_next := 0;
+  now.cache_disable := false;
   draining := false;
 end;
 end;
@@ -417,6 +510,7 @@ begin
       assert now.lines[l].tag = now.fill.tag "beat of another instance written into a line";
       next.records[l][b].tag := now.fill.tag;
       next.records[l][b].version := now.fill.version;
+      next.records[l][b].generation := now.fill.generation;
       next.lines[l].mask[b] := true;
       if complete(next.lines[l].mask) then
         completed[l] := true;
@@ -430,6 +524,7 @@ begin
     undefine next.fill.beat;
     undefine next.fill.tag;
     undefine next.fill.version;
+    undefine next.fill.generation;
   end;
 
   if beat != 0 then
@@ -439,6 +534,7 @@ begin
     next.fill.beat := now.l1[l].sent;
     next.fill.tag := now.l1[l].tag;
     next.fill.version := now.l1[l].version;
+    next.fill.generation := now.l1[l].generation;
     next.l1[l].sent := now.l1[l].sent + 1;
     if next.l1[l].sent = BEAT_COUNT then
       clear_l1(next, l);
@@ -489,6 +585,7 @@ begin
       next.l1[m].busy := true;
       next.l1[m].tag := now.lines[m].tag;
       next.l1[m].version := now.base;
+      next.l1[m].generation := now.lines[m].generation;
       next.l1[m].sent := 0;
       next.lines[m].need_request := false;
     end;
@@ -501,7 +598,15 @@ begin
 #else
     if next.slots[m].state = wait_fill & complete(next.lines[next.slots[m].line].mask) then
 #endif
+      assert reads_own_request(next, m) "ray reads a request older than its lookup allows";
       next.slots[m].state := ready;
+      undefine next.slots[m].request_generation;
+    end;
+  end;
+  -- a complete line drops its generation once no ray waits for its fill
+  for m: line_id do
+    if completed[m] & !exists k: slot_id do next.slots[k].state = wait_fill & next.slots[k].line = m end then
+      drop_generation(next, m);
     end;
   end;
 
@@ -602,6 +707,17 @@ ruleset v: version_id do
   end;
 end;
 
+#ifdef CACHE_DISABLE
+-- CONTROL.CACHE_DISABLE, written between two cycles and seen by the lookups
+-- of the next one
+rule "cache disable written"
+  !draining
+==>
+begin
+  now.cache_disable := !now.cache_disable;
+end;
+#endif
+
 -- progress: from any state, a quiet environment (no rays, no register
 -- writes, results taken, the lowest line with beats due sends one whenever
 -- it can) empties the unit and completes a waiting base write; a drain cycle
@@ -663,14 +779,23 @@ invariant "every incomplete line has its fill on the way"
     -> (now.lines[l].need_request | now.l1[l].busy | (now.fill.valid & now.fill.line = l))
   end;
 
+invariant "every ray reads only the request its lookup allows"
+  forall s: slot_id do
+    now.slots[s].state = wait_fill -> reads_own_request(now, s)
+  end;
+
 invariant "free slots lie outside the ring"
   forall s: slot_id do
     (now.slots[s].state = free) = !in_use(now, s)
   end;
 
 -- reachability of the cases that matter, so that no check passes vacuously
+-- with one line, no fill can meet an issue read: a line with a ray ready to
+-- issue is complete and stays locked until that ray has issued
+#ifndef CACHE_DISABLE
 cover "fill write waits for the issue read"
   now.fill.valid & issue_now(now);
+#endif
 
 cover "stash write waits for the issue read"
   now.stash_write.valid;
@@ -699,3 +824,29 @@ cover "base write waits for a ray parked behind a fill"
   now.barrier & exists s: slot_id do
     now.slots[s].state = wait_lock & incomplete_fill(now, now.slots[s].line)
   end;
+
+#ifdef CACHE_DISABLE
+cover "ray waits for its own instance's pending line with the cache disabled"
+  now.cache_disable & exists s: slot_id do
+    now.slots[s].state = wait_lock & now.lines[now.slots[s].line].state = pending
+    & now.lines[now.slots[s].line].tag = now.slots[s].tag
+  end;
+
+cover "ray waits for its own instance's valid line with the cache disabled"
+  now.cache_disable & exists s: slot_id do
+    now.slots[s].state = wait_lock & now.lines[now.slots[s].line].state = valid
+    & now.lines[now.slots[s].line].tag = now.slots[s].tag
+  end;
+
+cover "cache enabled again while a ray waits for its own instance's line"
+  !now.cache_disable & exists s: slot_id do
+    now.slots[s].state = wait_lock
+    & (now.lines[now.slots[s].line].state = pending | now.lines[now.slots[s].line].state = valid)
+    & now.lines[now.slots[s].line].tag = now.slots[s].tag
+  end;
+
+cover "stale line takes a fill with the cache disabled"
+  now.cache_disable & exists s: slot_id do
+    now.slots[s].state = wait_fill & now.lines[now.slots[s].line].state = stale
+  end;
+#endif

@@ -9,7 +9,8 @@ FORMAL_BUILD := $(BUILD)/formal
 FORMAL_RUNS := \
   messages:cache_messages:none:stuck \
   messages_reset:cache_messages:-DCORE_RESET:stuck \
-  pipeline:cache_pipeline:none:stuttering
+  pipeline:cache_pipeline:none:stuttering \
+  pipeline_cache_disable:cache_pipeline:-DCACHE_DISABLE:stuttering
 
 # broken variants, each of which must end in an error
 FORMAL_VARIANTS := \
@@ -25,7 +26,12 @@ FORMAL_VARIANTS := \
   pipeline_invalidate_from_registers:cache_pipeline:-DINVALIDATE_FROM_REGISTERS:stuttering \
   pipeline_base_at_once:cache_pipeline:-DBASE_AT_ONCE:stuttering \
   pipeline_intake_held:cache_pipeline:-DINTAKE_HELD:stuttering \
-  pipeline_barrier_ignores_intake:cache_pipeline:-DINTAKE_HELD@-DBARRIER_IGNORES_INTAKE:stuttering
+  pipeline_barrier_ignores_intake:cache_pipeline:-DINTAKE_HELD@-DBARRIER_IGNORES_INTAKE:stuttering \
+  messages_disabled_attach:cache_messages:-DDISABLED_ATTACH:stuck \
+  messages_disabled_hit:cache_messages:-DDISABLED_HIT:stuck \
+  messages_disabled_replace_locked:cache_messages:-DDISABLED_REPLACE_LOCKED:stuck \
+  pipeline_disabled_attach:cache_pipeline:-DCACHE_DISABLE@-DDISABLED_ATTACH:stuttering \
+  pipeline_disabled_hit:cache_pipeline:-DCACHE_DISABLE@-DDISABLED_HIT:stuttering
 
 formal_field = $(filter-out none,$(subst @, ,$(word $(2),$(subst :, ,$(1)))))
 
