@@ -86,17 +86,44 @@ views: handoff
 # Each bad copy must fail the check with the rule that it breaks.
 HANDOFF_BAD = $(HANDOFF)/bad
 
-check-views-fails:
-	@mkdir -p $(HANDOFF_BAD)
-	@sed '0,/DIRECTION OUTPUT/s//DIRECTION INPUT/' $(HANDOFF_VIEWS).lef > $(HANDOFF_BAD)/direction.lef
-	@sed '/^  PIN VDD/,/^  END VDD/ s/LAYER M9/LAYER M7/' $(HANDOFF_VIEWS).lef > $(HANDOFF_BAD)/supply.lef
-	@sed '/pin("pclk")/,/clock : true/ s/clock : true/clock : false/' $(HANDOFF_VIEWS)_ff.lib > $(HANDOFF_BAD)/unclocked.lib
-	@sed 's/pin("ray_ready")/pin("ray_ready_spare")/' $(HANDOFF_VIEWS)_ff.lib > $(HANDOFF_BAD)/renamed.lib
-	@cp $(HANDOFF_VIEWS)_ss.lib $(HANDOFF_BAD)/slow.lib
-	@sed 's/pin("scan_out\[3\]")/pin("scan_out_spare[3]")/' $(HANDOFF_VIEWS)_shift_ff.lib > $(HANDOFF_BAD)/shift_renamed.lib
+# bad copies of the views $(1) in folder $(2)
+define bad_views
+	@mkdir -p $(2)
+	@sed '0,/DIRECTION OUTPUT/s//DIRECTION INPUT/' $(1).lef > $(2)/direction.lef
+	@sed '/^  PIN VDD/,/^  END VDD/ s/LAYER M9/LAYER M7/' $(1).lef > $(2)/supply.lef
+	@sed '/pin("pclk")/,/clock : true/ s/clock : true/clock : false/' $(1)_ff.lib > $(2)/unclocked.lib
+	@sed 's/pin("ray_ready")/pin("ray_ready_spare")/' $(1)_ff.lib > $(2)/renamed.lib
+	@cp $(1)_ss.lib $(2)/slow.lib
+	@sed 's/pin("scan_out\[3\]")/pin("scan_out_spare[3]")/' $(1)_shift_ff.lib > $(2)/shift_renamed.lib
 	@sed '/pin("scan_out\[16\]")/,/related_pin/ s/related_pin : "pclk"/related_pin : "clk"/' \
-	  $(HANDOFF_VIEWS)_shift_ss.lib > $(HANDOFF_BAD)/chain_clock.lib
-	@cp $(HANDOFF_VIEWS)_shift_ss.lib $(HANDOFF_BAD)/shift_slow.lib
+	  $(1)_shift_ss.lib > $(2)/chain_clock.lib
+	@cp $(1)_shift_ss.lib $(2)/shift_slow.lib
+endef
+
+BAD_VIEWS = "direction|lef|direction.lef|FAIL LEF pins match" "supply|lef|supply.lef|FAIL supply pins" \
+	"unclocked|ff|unclocked.lib|FAIL ff Liberty marks clk and pclk" \
+	"renamed|ff|renamed.lib|FAIL functional and shift Liberty at SS and FF have the same pins" \
+	"slow|ff|slow.lib|FAIL clk clock-to-output below at FF" \
+	"shift_renamed|shift_ff|shift_renamed.lib|FAIL functional and shift Liberty at SS and FF have the same pins" \
+	"chain_clock|shift_ss|chain_clock.lib|FAIL shift ss Liberty times each chain" \
+	"shift_slow|shift_ff|shift_slow.lib|FAIL shift clk clock-to-output below at FF"
+
+# check $(1) on the views $(2) with one file taken from folder $(3) for each
+# case (name|view|file|message) of $(4)
+define fail_views
+	@for case in $(4); do \
+	  IFS='|'; set -- $$case; unset IFS; name=$$1; message=$$4; \
+	  lef=$(2).lef; ss=$(2)_ss.lib; ff=$(2)_ff.lib; shift_ss=$(2)_shift_ss.lib; shift_ff=$(2)_shift_ff.lib; \
+	  eval "$$2=$(3)/$$3"; \
+	  if $(call $(1),$$lef,$$ss,$$ff,$$shift_ss,$$shift_ff) > $(3)/$$name.txt 2>&1; then \
+	    echo "check-views passed the bad copy $$name"; exit 1; fi; \
+	  grep -q "^$$message" $(3)/$$name.txt || { cat $(3)/$$name.txt; echo "$$name failed, but not with '$$message'"; exit 1; }; \
+	  echo "fails as it should: $$name ($$(grep -m1 "^$$message" $(3)/$$name.txt | cut -c1-100))"; \
+	done
+endef
+
+check-views-fails:
+	$(call bad_views,$(HANDOFF_VIEWS),$(HANDOFF_BAD))
 
 # a shift view written by the layout tool with scan_en left free
 	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(HANDOFF)/shift_views.sdc \
@@ -107,20 +134,5 @@ check-views-fails:
 	  || { grep -v '^read ' $(HANDOFF_BAD)/scan_en_free.log | tail -30; exit 1; }
 	@mv $(HANDOFF_BAD)/$(FLOW_TOP)_shift_ss.lib $(HANDOFF_BAD)/scan_en_free.lib
 
-	@for case in "direction|lef|direction.lef|FAIL LEF pins match" "supply|lef|supply.lef|FAIL supply pins" \
-	            "unclocked|ff|unclocked.lib|FAIL ff Liberty marks clk and pclk" \
-	            "renamed|ff|renamed.lib|FAIL functional and shift Liberty at SS and FF have the same pins" \
-	            "slow|ff|slow.lib|FAIL clk clock-to-output below at FF" \
-	            "shift_renamed|shift_ff|shift_renamed.lib|FAIL functional and shift Liberty at SS and FF have the same pins" \
-	            "chain_clock|shift_ss|chain_clock.lib|FAIL shift ss Liberty times each chain" \
-	            "shift_slow|shift_ff|shift_slow.lib|FAIL shift clk clock-to-output below at FF" \
-	            "scan_en_free|shift_ss|scan_en_free.lib|FAIL scan_en held by case analysis"; do \
-	  IFS='|'; set -- $$case; unset IFS; name=$$1; message=$$4; \
-	  lef=$(HANDOFF_VIEWS).lef; ss=$(HANDOFF_VIEWS)_ss.lib; ff=$(HANDOFF_VIEWS)_ff.lib; \
-	  shift_ss=$(HANDOFF_VIEWS)_shift_ss.lib; shift_ff=$(HANDOFF_VIEWS)_shift_ff.lib; \
-	  eval "$$2=$(HANDOFF_BAD)/$$3"; \
-	  if $(call check_views,$$lef,$$ss,$$ff,$$shift_ss,$$shift_ff) > $(HANDOFF_BAD)/$$name.txt 2>&1; then \
-	    echo "check-views passed the bad copy $$name"; exit 1; fi; \
-	  grep -q "^$$message" $(HANDOFF_BAD)/$$name.txt || { cat $(HANDOFF_BAD)/$$name.txt; echo "$$name failed, but not with '$$message'"; exit 1; }; \
-	  echo "fails as it should: $$name ($$(grep -m1 "^$$message" $(HANDOFF_BAD)/$$name.txt | cut -c1-100))"; \
-	done
+	$(call fail_views,check_views,$(HANDOFF_VIEWS),$(HANDOFF_BAD),$(BAD_VIEWS) \
+	  "scan_en_free|shift_ss|scan_en_free.lib|FAIL scan_en held by case analysis")
