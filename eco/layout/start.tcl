@@ -1,0 +1,12 @@
+source eco/layout/session.tcl
+read_db $eco1(start)
+
+# cells, places and nets of the 1.0 layout
+set file [open $build/start.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    puts $file [list cell [$inst getName] {*}[cell_record $inst]]
+}
+foreach net [signal_nets] {
+    puts $file [list net [$net getName] [wire_signature $net] {*}[net_pins $net]]
+}
+close $file
