@@ -12,6 +12,7 @@ CLOCKS = ["clk", "pclk"]
 OUTPUT_LOAD = 10.0
 # chains 0 to 15 shift on clk and chain 16 on pclk
 CHAIN_CLOCKS = {chain: "clk" for chain in range(16)} | {16: "pclk"}
+SCAN_EN_CHECKS = ("setup_rising", "hold_rising")
 
 
 def read_lef(path):
@@ -207,6 +208,12 @@ def chain_timing(cell):
     return wrong
 
 
+def scan_en_timing(cell):
+    arcs = cell["pins"].get("scan_en", {}).get("arcs", [])
+    found = {(timing.get("related_pin"), timing.get("timing_type")) for timing, _ in arcs}
+    return [f"{kind} {clock}" for clock in CLOCKS for kind in SCAN_EN_CHECKS if (clock, kind) not in found]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -215,6 +222,8 @@ def main():
     parser.add_argument("--ff", required=True)
     parser.add_argument("--shift-ss", required=True)
     parser.add_argument("--shift-ff", required=True)
+    parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
+                        help="held by case analysis in both modes (release 1.0), or timed in the shift mode")
     args = parser.parse_args()
 
     for path in (args.lef, args.netlist, args.ss, args.ff, args.shift_ss, args.shift_ff):
@@ -260,10 +269,19 @@ def main():
     differ = sorted(view for view, cell in views.items() if set(cell["pins"]) != set(views["ss"]["pins"]))
     judge(not differ, f"functional and shift Liberty at SS and FF have the same pins: differing from ss {differ}")
 
-    # Both modes hold scan_en by case analysis, so no view may time it, and
-    # a view with arcs on it was written without the case.
-    timed = sorted(view for view, cell in views.items() if cell["pins"].get("scan_en", {}).get("arcs"))
-    judge(not timed, f"scan_en held by case analysis, no arc on it: arcs in {timed}")
+    # A mode that holds scan_en by case analysis gives it no arc, so a view of
+    # such a mode with arcs on it was written without the case. With scan_en
+    # timed in the shift mode, the shift views must carry its setup and hold
+    # against both clocks, since it reaches the registers and clock gates of each.
+    if args.scan_en == "held":
+        timed = sorted(view for view, cell in views.items() if cell["pins"].get("scan_en", {}).get("arcs"))
+        judge(not timed, f"scan_en held by case analysis, no arc on it: arcs in {timed}")
+    else:
+        timed = sorted(view for view in ("ss", "ff") if views[view]["pins"].get("scan_en", {}).get("arcs"))
+        judge(not timed, f"scan_en held by case analysis in the functional views, no arc on it: arcs in {timed}")
+        for view in ("shift ss", "shift ff"):
+            missing = scan_en_timing(views[view])
+            judge(not missing, f"{view} Liberty times scan_en with setup and hold against clk and pclk: missing {missing}")
     for view in ("shift ss", "shift ff"):
         wrong = chain_timing(views[view])
         judge(not wrong, f"{view} Liberty times each chain's scan_in and scan_out on its own clock: wrong {wrong[:5]}")

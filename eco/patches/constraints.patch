@@ -1,0 +1,36 @@
+--- a/constraints/shift.sdc
++++ b/constraints/shift.sdc
+@@ -20,9 +20,6 @@
+ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+ 
+-# shift mode holds scan_en high, which also opens every clock gate
+-set_case_analysis 1 [get_ports scan_en]
+-
+ # electrical
+ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+ set_load 10 [all_outputs]
+@@ -46,6 +43,8 @@
+ set_input_delay {*}$core -min 0 $core_scan_in
+ set_output_delay {*}$core -max 2500 $core_scan_out
+ set_output_delay {*}$core -min 0 $core_scan_out
++# scan_en is left free in this mode and timed as an input, so that its switch
++# between shift and capture is checked at every scan flop and clock gate
+ set_input_delay {*}$core -max 2500 [get_ports scan_en]
+ set_input_delay {*}$core -min 0 [get_ports scan_en]
+ 
+@@ -67,6 +66,14 @@
+ set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+ 
++# scan_en is timed against the registers of each clock by the input delay on
++# that clock. The paths that the same delay opens into the other clock's
++# registers are held to one shift period instead of the crossing bound above,
++# which no input delay of the shift budget could meet. They are named through
++# the port's load pins, since a path starts at the port itself.
++set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] -to [get_clocks pclk]
++set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] -to [get_clocks clk]
++
+ # resets
+ # Both resets assert asynchronously at the first stage of their three-stage
+ # synchronizers and release through them, so the pin keeps the bound of the
