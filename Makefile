@@ -12,27 +12,47 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: test
 test: model-selftest unit bench
 
-# the whole design from a clean checkout to GDS, the hand-off views, then the
-# sign-off command and the project's own checks on the final files
-# The hand-off is built first and whatever its state, since it goes on from
-# the best routed design. The last line is the sign-off verdict, and the exit
-# status is zero only for SIGNOFF PASS with every project check passing.
+# every level from a clean checkout to GDS: the 1.0 layout, the ECO of
+# change 1 on it, the hand-off views of both, then the sign-off command on
+# both configurations side by side and the project's own checks on both
+# layouts
+# The hand-off views are built first and whatever their state, since they go
+# on from the best routed design. The last lines are the two verdicts, and
+# the exit status is zero only if both are SIGNOFF PASS and every project
+# check and view check passes. SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv, as a release does.
 FINAL = $(BUILD)/flow/final/solleret_itu
 FINAL_CHECKS = CHECK_DEF=$(FINAL).def CHECK_NETLIST=$(FINAL).v CHECK_SPEF=$(BUILD)/flow/13_eco.spef \
   SCAN_NETLIST=$(FINAL).v
-SIGNOFF_OUT = $(BUILD)/signoff/solleret_itu
+ECO1_FINAL_FILES = $(BUILD)/eco1/final/solleret_itu
+ECO1_CHECKS = CHECKS_BUILD=$(BUILD)/eco1/checks CHECK_DEF=$(ECO1_FINAL_FILES).def CHECK_NETLIST=$(ECO1_FINAL_FILES).v \
+  CHECK_SPEF=$(ECO1_FINAL_FILES)_ss.spef SCAN_NETLIST=$(ECO1_FINAL_FILES).v SCAN_CHAINS=$(BUILD)/eco1/final/scan_chains.txt \
+  CHECK_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco1/design.json"))["files"]))')"
+SIGNOFF_THREADS ?= 7
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS = solleret_itu solleret_itu_eco1
 
 .PHONY: signoff
-signoff: final
+signoff: final eco1
 	@mkdir -p $(BUILD)/signoff
 	@handoff=pass; $(MAKE) --no-print-directory handoff || handoff=FAIL; \
-	signoff run signoff/solleret_itu.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
+	$(MAKE) --no-print-directory eco1-handoff || handoff=FAIL; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$$level.log 2>&1 & \
+	done; \
 	checks=pass; $(MAKE) --no-print-directory checks $(FINAL_CHECKS) || checks=FAIL; \
-	verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/run.log | tail -1); \
+	$(MAKE) --no-print-directory checks $(ECO1_CHECKS) || checks=FAIL; \
+	wait; \
 	echo "hand-off views: $$handoff"; \
 	echo "project checks: $$checks"; \
-	echo "$${verdict:-SIGNOFF FAIL: the sign-off command printed no verdict}"; \
-	case "$$verdict" in "SIGNOFF PASS"*) test $$checks = pass -a $$handoff = pass ;; *) exit 1 ;; esac
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -1); \
+	  echo "$${verdict:-SIGNOFF FAIL $$level: the sign-off command printed no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	test $$status = 0 -a $$checks = pass -a $$handoff = pass
 
 # the routed picture in the README, reduced from the one that make final draws
 .PHONY: picture

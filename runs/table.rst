@@ -11,7 +11,9 @@ global routes, and from detailed routing on each corner alone on extracted
 wires. Overflow is the global placer's density overflow up to detailed
 placement, and the global router's overflow against the tracks after it.
 DRC is the router's count. Area is the design area, macros included. A
-record in this folder tells what each run decided.
+release's row gives the sign-off command's slack of the released layout
+(setup at SS, hold the worst of every corner and mode). A record in this
+folder tells what each run decided.
 
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
 run                    stage reached    WNS (ps)  TNS      hold      overflow  DRC    area um2   record
@@ -40,4 +42,5 @@ SRAM and gate twins    routed ECO       +21.4     0        +10.4     0         0
 frozen outline         routed ECO       +4.4      0        +11.4     0         0      20,022     ``frozen_outline``
 frozen, gate leaf x8   routed ECO       +17.7     0        +10.5     0         0      20,050     ``frozen_outline``
 gate leaves x8         routed ECO       +22.3     0        +11.4     0         0      20,063     ``signoff_frozen``
+release 1.0            sign-off         +32.2     0        +10.6     0         0      20,063     ``release_1_0``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================

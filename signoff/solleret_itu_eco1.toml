@@ -1,0 +1,136 @@
+include = "signoff/solleret_itu_eco1.limits.toml"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/solleret_itu.v"
+def = "build/eco1/final/solleret_itu.def"
+gds = "build/eco1/final/solleret_itu.gds"
+
+# The ECO's layout against the routed 1.0 database: ports, pins and their
+# order, outline, the place of every 1.0 cell and the clock tree are kept.
+# The one exception is the CONTROL register that the change adds, a new scan
+# flop on the clk leaf beside it, so the tree gains a sink and no cell.
+# Filler cells are not compared: the ECO takes out those under the new cells
+# and fills what is left.
+[frozen]
+start = "build/flow/final/solleret_itu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_apb.cache_disable*"]
+reason = "u_apb.cache_disable is the CONTROL register of change 1, a new sink of the clk tree"
+
+# The ECO's own targets, from the size of the change (specification, Change 1):
+# the edit adds 15 cells (the CONTROL flop, its output inverter, six gates
+# of its write enable and next state, two of the APB decode, one read term
+# and four lookup terms) and 15 nets,
+# and changes the pins of 20 nets of 1.0. Timing repair of the new nets may
+# add up to five buffers, and the router may move up to ten neighbouring
+# nets. No 1.0 cell is moved, resized or removed.
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 45
+
+[[mode]]
+name = "func"
+sdc = ["build/eco1/project/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco1/project/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin clears only its own three-stage synchronizer, whose last stage resets the domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers are held by their pins and take no part in the chains; the chains carry no reset"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge"]
+reason = "core acknowledge into the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_notice"]
+reason = "copy of the core reset into the APB domain, which answers with PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_select", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "address, write flag and write data, held by the APB side while the request is up and read by the core only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "read data and error, held by the core while the acknowledge is up and taken by the APB side only once the acknowledge is seen"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/eco1/solleret_itu.lef"
+built = "build/eco1/handoff/solleret_itu.lef"
+
+[[rebuilt]]
+committed = "views/eco1/solleret_itu_ss.lib"
+built = "build/eco1/handoff/solleret_itu_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/solleret_itu_ff.lib"
+built = "build/eco1/handoff/solleret_itu_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco1/solleret_itu_shift_ss.lib"
+built = "build/eco1/handoff/solleret_itu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/solleret_itu_shift_ff.lib"
+built = "build/eco1/handoff/solleret_itu_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco1/stage_delays.txt"
+built = "build/eco1/handoff/stage_delays.txt"
+
+[[rebuilt]]
+committed = "views/eco1/fanout.txt"
+built = "build/eco1/handoff/fanout.txt"
