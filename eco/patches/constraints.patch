@@ -19,17 +19,16 @@
  set_input_delay {*}$core -max 2500 [get_ports scan_en]
  set_input_delay {*}$core -min 0 [get_ports scan_en]
  
-@@ -67,6 +66,14 @@
+@@ -67,6 +66,13 @@
  set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
  
-+# scan_en is timed against the registers of each clock by the input delay on
-+# that clock. The paths that the same delay opens into the other clock's
-+# registers are held to one shift period instead of the crossing bound above,
-+# which no input delay of the shift budget could meet. They are named through
-+# the port's load pins, since a path starts at the port itself.
-+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] -to [get_clocks pclk]
-+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] -to [get_clocks clk]
++# scan_en reaches the registers and clock gates of both clocks, and each of
++# its input delays launches it into both. Every scan_en path is held to one
++# shift period without clock latency, which for the paths into the other
++# clock's registers also takes the place of the crossing bound above, since
++# no input delay of the shift budget could meet that bound.
++set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 +
  # resets
  # Both resets assert asynchronously at the first stage of their three-stage
