@@ -305,9 +305,11 @@ this document.
      - The message model with the bit free to change between any two steps,
        and its invariant that every ray reads only the request its lookup
        allows, which the variants ``messages_disabled_attach`` and
-       ``pipeline_disabled_attach`` fail. Bench run TBD: two rays on one
-       instance while the bit is set, counting requests per instance.
-     - model passes (``make model``), bench planned
+       ``pipeline_disabled_attach`` fail. Bench run invalidate, case "two
+       rays on one instance": with the bit set, ray B on ray A's instance
+       is offered after beats 0 and 1 of A's line are written, and must
+       make its own request and read the table rewritten before it.
+     - model passes (``make model``), bench passes (patched bench)
    * - 18
      - The pipeline model of release 1.0 takes 242 s at 4.1 million states
        (Protocol check, Results). A bit that can change in any cycle doubles

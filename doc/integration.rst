@@ -11,6 +11,13 @@ handshakes and the outcome of every case in which requests meet are given in
 the Solleret-ITU interface document, and the registers in the Solleret-ITU
 register map.
 
+Two releases exist (Solleret-ITU releases). Release 1.1 is release 1.0
+with change 1, the CONTROL register and its CACHE_DISABLE bit, made as an
+ECO on the routed 1.0 database. It keeps the outline, the pins and their
+order, the power grid and the place of every 1.0 cell, so everything below
+holds for both releases unless a section says otherwise. Release 1.1 section
+gives what changed.
+
 The figures below are those of release 1.0 (commit ec3f2bc): the sign-off
 figures come from its release run (run ``release_1_0``), and the clock
 figures from ``make clock-figures`` on the same layout (run
@@ -400,7 +407,8 @@ Scan
 mode       ``scan_en``  clocks
 =========  ===========  ==================================================
 func       0            ``clk`` at 943 ps, ``pclk`` at 5 ns
-shift      1            both at 10 ns (100 MHz), scan ports at 2.5 ns
+shift      1            both at 10 ns (100 MHz), scan ports and, from 1.1,
+                        ``scan_en`` at 2.5 ns
 =========  ===========  ==================================================
 
 Every flop except the synchronizer stages is a mux-D scan flop, the bus
@@ -411,6 +419,47 @@ chains are stitched by location after the first placement. Capture runs with
 ``scan_en`` low under the functional constraints. ``rst_n`` and ``presetn``
 are held high during scan, so that the reset synchronizers, which are not in
 the chains, stay out of reset. The hand-off contains no test patterns.
+
+Scan enable in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the shift constraints time ``scan_en`` instead of holding
+it at 1. It has the budget of the other shift inputs, an input delay of at
+most 2.5 ns and at least 0 against both ``clk`` and ``pclk``, counted from
+the mean clock arrival at the block's registers. The functional constraints
+still hold it at 0, because capture runs under them.
+
+``scan_en`` drives the SE pin of the 13,399 scan flops and of the 226 clock
+gates through a buffer tree of 16 levels. Each clock gate has its own setup
+and hold check on SE, and with ``scan_en`` free the gated clocks are timed
+through the gates, so a change of ``scan_en`` is checked at every sink. Each
+of its input delays launches it into the registers of both clocks, so every
+``scan_en`` path is held to one shift period (10 ns) from the launching edge
+without clock latency. For the paths into the other clock's registers this
+bound takes the place of the 943 ps bound of the clock crossings, which no
+input delay of 2.5 ns could meet. Hold is checked against the input delay of
+0 as at every other port.
+
+The 1.1 shift views carry these arcs on ``scan_en``:
+
+=============  =============  =============  ==========================
+related pin    check          SS, ps         FF, ps
+=============  =============  =============  ==========================
+``clk``        setup          116 to 195     69 to 118
+``clk``        hold           76 to 155      40 to 85
+``pclk``       setup          111 to 187     69 to 119
+``pclk``       hold           -53 to 37      -37 to 18
+=============  =============  =============  ==========================
+
+Each range spans the arc's table over the input and clock transitions, in
+the committed 1.1 shift views (``views/eco1``). The functional views have no
+arc on ``scan_en``. The top times the switch
+between shift and capture on the shift views with its own shift
+constraints. ``scan_en`` must be stable at the pin from the setup time
+before to the hold time after every rising edge of ``clk`` and of ``pclk``
+at their pins. When the top aligns its clock at the launching register with
+the block's mean insertion delay, as for every port, any ``scan_en`` path of
+0 to 2.5 ns meets this.
 
 Hand-off
 --------
@@ -447,16 +496,34 @@ wire values. The SDC files are the layout tool's copies of the constraints
 without the ``set_driving_cell`` line, so the input driver that the block
 was closed with (``BUFx2_ASAP7_75t_L``) is not in them.
 
+The views of each release are committed in a folder of their own:
+
+=========  ===============  ==========================================
+release    folder           ``scan_en`` in the shift views
+=========  ===============  ==========================================
+1.0        ``views/``       no arc, held at 1 by case analysis
+1.1        ``views/eco1/``  setup and hold against ``clk`` and ``pclk``
+=========  ===============  ==========================================
+
+``make handoff`` and ``make views`` build the 1.0 views from the routed 1.0
+database. ``make eco1-handoff`` builds the 1.1 views into
+``build/eco1/handoff`` from the ECO's routed database with the same script,
+and ``make eco1-views`` copies them into ``views/eco1/``. Each release's
+sign-off configuration compares its own folder with the views just built.
+
 ``make check-views`` compares the views with each other. The LEF pins must
 equal the netlist ports with the same directions, the signal pins must lie
 on M1 to M7 and the supply pins on M8 and M9, and M1 to M7 must be the only
 obstructed layers. All four Liberty views must hold the netlist ports with
 the same directions, mark ``clk`` and ``pclk`` as clocks, and give every
 output a smaller clock-to-output at FF than at SS. The shift views must time
-each chain's scan ports on its own clock, and no view may have an arc on
-``scan_en``. ``make check-views-fails`` runs the
-check on bad copies of the views and fails unless each is rejected with the
-rule that it breaks.
+each chain's scan ports on its own clock. No 1.0 view may have an arc on
+``scan_en``. ``make eco1-check-views`` holds the 1.1 views to the same rules,
+with no arc on ``scan_en`` in the functional views and setup and hold against
+both clocks in the shift views. ``make check-views-fails`` and ``make
+eco1-check-views-fails`` run the checks on bad copies of the views, among
+them a 1.1 shift view written from the 1.0 shift constraints, and fail
+unless each is rejected with the rule that it breaks.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,11 +579,12 @@ have setup and hold arcs and ``scan_out[15:0]`` clock-to-output arcs against
 chain data in shift mode, keeps its ``clk`` arcs. The top times shift mode on
 these views with its own shift constraints.
 
-``scan_en`` has no arc in any view, and the block's sign-off holds it by case
-analysis in both modes, so it is not timed there either. An input delay that
-the top puts on it checks nothing. The top must time it flat on the hand-off
-netlist and SPEF with ``scan_en`` left free, or hold it stable around the
-switch between shift and capture. A view written from the shift constraints
+In release 1.0, ``scan_en`` has no arc in any view, and the block's
+sign-off holds it by case analysis in both modes, so it is not timed there
+either. An input delay that the top puts on it checks nothing. With 1.0 the
+top must time it flat on the hand-off netlist and SPEF with ``scan_en`` left
+free, or hold it stable around the switch between shift and capture. Release
+1.1 times it (Scan enable in release 1.1). A view written from the shift constraints
 without the case, outside the recorded runs, gave setup of at most 194 ps and
 hold of at most 195 ps against ``clk`` at SS.
 

@@ -15,7 +15,17 @@ version  commit     verdicts                                                    
 
                     ``--release``: SIGNOFF PASS solleret_itu: 30 passed; not
                     applicable: frozen, antenna, levels, faults
+1.1      none yet   not released: ``make signoff`` of candidate 799ba91 gave       ``runs/release_1_1.rst``
+                    SIGNOFF PASS for solleret_itu, and its solleret_itu_eco1
+                    run was lost to the out-of-memory killer; no ``--release``
+                    run has judged 1.1
 =======  =========  =============================================================  ======================
+
+Release 1.1 is release 1.0 with change 1 (cache disable), made as an ECO
+on the routed 1.0 database, and its views are in ``views/eco1``. From 1.1
+on, ``make signoff SIGNOFF_FLAGS=--record`` records the release build's
+figures in runs/signoff.csv, and the ``--release`` run of the ECO level
+follows once it has ended.
 
 Release 1.0 is the block as first signed off. Its ``--release`` run was
 started beside the sign-off run of ``make signoff`` on the same build, not

@@ -623,3 +623,36 @@ Change 1, the cache disable of release 1.1, leaves the frozen RTL as it is.
 Its RTL change is a patch that the build applies to a copy of the sources,
 and its layout is a functional ECO on the routed release 1.0 database, so
 that release 1.0 can still be rebuilt and signed off.
+
+Change 1 ECO
+------------
+
+The ECO edits the routed 1.0 netlist with the smallest change that gives the
+patched RTL's next-state functions exactly, register by register: the
+CONTROL flop with its output inverter, six gates of its write enable and
+next state, two gates in the APB decode of offset 0x014, one read term on
+``answer_data[0]``, and four lookup terms that turn the found line's state
+into invalid or stale while CACHE_DISABLE is set. The lookup terms take the
+buffered copies of the found state bits and the stale decode, which arrive
+after the state bits themselves but ahead of the tag compare, so the tag
+compare and its loads are not touched. ``runs/eco1.rst`` records the edit
+and its timing.
+
+The sign-off configuration of release 1.1 compares the ECO's layout with
+two references. ``files.synth`` is the synthesis of the patched RTL by the
+1.0 synthesis script with the same libraries, settings and ``DOT_UNITS``
+(``make eco1-synth``), so its registers carry the RTL's names, the CONTROL
+register among them (``u_apb.cache_disable$_SDFFE_PP0P_``), and the edit
+gives its new flop that name. The equivalence tool proves this netlist equal
+to the patched RTL as the 1.0 flow proves its own (``make
+eco1-synth-equivalence``), and proves the edited netlist equal to both the
+patched RTL and the patched synthesis (``make eco1-edit-equivalence``,
+``make eco1-edit-synth-equivalence``). The sign-off command's ``equiv``
+check then compares the final ECO netlist with ``files.synth`` register by
+register, and its ``rtl`` check compares it with the patched RTL.
+
+The ECO's own targets are goals on the sign-off command's frozen figures,
+from the size of the edit: at most 20 cells added (the 15 cells above and
+up to five repair buffers on new nets), none removed, resized or moved, and
+at most 45 nets rerouted (15 new nets, the 20 nets of 1.0 whose pins
+change, and up to ten neighbours that the router may move).

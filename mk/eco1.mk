@@ -171,3 +171,9 @@ eco1-mutant-environment: $(ECO1_ENVIRONMENT_BUILD)/obj/V$(BENCH_TOP)
 	  if grep -q 'CACHE ENVIRONMENT FAULT' $$log; then grep -m3 'CACHE ENVIRONMENT FAULT' $$log >&2; exit 1; fi; \
 	  echo "$$run: $${summary#CACHE ENVIRONMENT }, bench: $$(grep -v '^- ' $$log | grep -v '^CACHE' | tail -1)"; \
 	done
+
+# the routed picture of release 1.1 in the README, reduced from the one that
+# make eco1 draws
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_BUILD)/pictures/routed.png
+	convert $< -resize 800x550 -colors 256 PNG8:doc/images/routed_1_1.png

@@ -9,96 +9,114 @@ is missed. Results leave in arrival order through a 64-slot reorder buffer.
 The block is one flat ASAP7 hard macro, `solleret_itu`, with seven SRAMs,
 closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout](doc/images/routed.png)
+![routed layout](doc/images/routed_1_1.png)
 
-The picture is the routed layout of release 1.0 (230.04 by 153.36 um, M1 to
-M7 shown): the stash pair at the north-west corner, the reorder pair at the
-north-east corner, the record SRAMs on the south edge, and the bus band
-between record 1 and record 2.
+The picture is the routed layout of the release 1.1 candidate (230.04 by
+153.36 um, M1 to M7 shown, `make eco1-picture`): the stash pair at the
+north-west corner, the reorder pair at the north-east corner, the record
+SRAMs on the south edge, and the bus band between record 1 and record 2. It
+differs from release 1.0 (`doc/images/routed.png`) by 15 cells near the
+APB block and the cache's lookup logic.
+
+## Releases
+
+| version | commit | state | record |
+|---|---|---|---|
+| 1.0 | ec3f2bc | signed off: `make signoff` and `--release` both SIGNOFF PASS | `runs/release_1_0.rst` |
+| 1.1 | (candidate 5b7d665) | **not signed off**: no `make signoff` has yet given SIGNOFF PASS for both levels, and no `--release` run has judged it | `runs/release_1_1.rst`, `runs/eco1.rst` |
+
+Release 1.1 is release 1.0 with change 1, the CONTROL register at APB
+offset 0x014 whose bit 0, CACHE_DISABLE, runs the unit with its instance
+cache out of use (register map, Control). It is made as a functional ECO on
+the routed 1.0 database: the RTL change is a patch in `eco/patches`, applied
+by make to a copy of the sources, and `make eco1` edits the routed 1.0
+netlist by script (15 new cells, no 1.0 cell moved, resized or removed),
+places, stitches, routes and repairs only the change, and writes the 1.1
+DEF, netlist and GDS. Its sign-off configuration is
+`signoff/solleret_itu_eco1.toml`. The 1.1 shift constraints also time
+`scan_en`, which 1.0 held by case analysis. `doc/releases.rst` lists the
+releases with their verdicts.
 
 ## Targets and results
 
-The design is **signed off**. Release 1.0 (commit ec3f2bc, tag `v1.0`) was
-built by `make signoff` from a clean checkout, whose sign-off run and the
-release run (`signoff run signoff/solleret_itu.toml --release`) both ended
-in `SIGNOFF PASS solleret_itu: 30 passed; not applicable: frozen, antenna,
-levels, faults`, and whose project checks and hand-off view check passed
-(run `release_1_0` in `runs/`). Every figure below is from that release
-build unless its row names another run.
+Release 1.0 is **signed off**, and release 1.1 is **not signed off yet**.
+`make signoff` from a clean clone of commit 799ba91 (run `release_1_1`)
+rebuilt and signed off the 1.0 level again (`SIGNOFF PASS solleret_itu: 29
+passed; not applicable: frozen, antenna, levels, faults, record`), built the
+ECO, passed the project's checks and view checks on both layouts, and lost
+its 1.1 sign-off run to the out-of-memory killer after 16 checks had passed.
+The 1.1 figures below are from that build and from the sign-off runs named
+in their rows. The 1.0 figures are those of the release 1.0 build.
 
-The worst hold slack is +10.6 ps at FF and +27.7 ps at SS. Flat timing of a
-top over a block's netlist was seen to read hold inside the block 4 to 6 ps
-worse than the block alone, so a top should expect about 5 ps of hold margin
-at FF inside this block. The timing views are written without the input
-driving cell, which would otherwise make them read hold about 23 ps better
-than flat timing (`doc/integration.rst`).
-
-| target | limit | measured | run |
-|---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS; all 42 items pass | sign-off `slack` |
-| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | sign-off `clocks` |
-| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS, 29.5 at TT, 22.4 at FF | sign-off `clocks` |
-| cache-hit latency | at most 38 cycles | 35 cycles | bench `hit_latency` |
-| ray rate | 176.5 M rays/s | 6.000 cycles a ray, 176.7 M rays/s | bench `workload` |
-| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 661.8 to 920.4 ps | `make checks` |
-| fan-out of datapath registers | at most 24 sinks | 23 | `make checks` |
-| SLVT share | at most 25% of cells | 3.2% | `make checks` |
-| die outline | frozen at 230.04 x 153.36 um, at most 35,279 um2 | 230.04 x 153.36 um, 35,278.9 um2 | sign-off `goals` |
-| utilization | 54% at the floorplan | 54.8% at the floorplan, 59.6% routed | floorplan stage, sign-off |
-| static IR drop | 3% per rail, each SRAM at 1.5 mW | 1.22% (VDD), 1.88% (VSS) | sign-off `ir` |
-| power | reported | 64.7 mW on the workload at TT, 31.6 mW of it in the SRAMs | sign-off `power` |
-| size | about 52,000 cells planned | 65,556 cells in synthesis (13,410 registers) | sign-off `size` |
-| routing, DRC, LVS | M1 to M7, no violation | 0 router violations; sign-off `routing`, `drc` and `lvs` pass | sign-off |
-| scan | 16 + 1 chains, flushed | 17 chains flush 256 bits each | `make checks` |
-| function | bit-exact against the model | 12 bench runs and 24 gate-level runs pass; coverage 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| hand-off views | committed views equal the built ones | 7 of 7 equal; view check passes | sign-off `rebuilt`, `make handoff` |
+| target | limit | 1.0 | 1.1 | run |
+|---|---|---|---|---|
+| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +15.5 ps at SS; hold +10.6 ps at FF; all 42 items pass | sign-off `slack` (1.1: `release_1_1`) |
+| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS | 41.2 ps at SS | sign-off `clocks` (1.1: `eco1_layout`) |
+| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | pass | sign-off `clocks` |
+| cache-hit latency | at most 38 cycles | 35 cycles | 35 cycles | bench `hit_latency` |
+| ray rate | 176.5 M rays/s | 176.7 M rays/s | 176.7 M rays/s | bench `workload` |
+| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 661.8 to 920.4 ps | 29 stages, lookup 935.6 ps | `make checks` |
+| fan-out of datapath registers | at most 24 sinks | 23 | 23 | `make checks` |
+| SLVT share | at most 25% of cells | 3.2% | 3.2% | `make checks` |
+| die outline | 230.04 x 153.36 um, at most 35,279 um2 | 35,278.9 um2 | unchanged (frozen `outline`) | sign-off `goals`, `frozen` |
+| utilization | 54% at the floorplan | 59.6% routed | 59.6% routed | sign-off, `make checks` |
+| ECO: cells added, removed, resized, moved | at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | sign-off `frozen` (`eco1_layout`) |
+| ECO: nets rerouted | at most 45 | n/a | 37 | sign-off `frozen` (`eco1_layout`) |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | pass | sign-off `frozen` |
+| equivalence | final netlist equal to synthesis and RTL | pass | `equiv` pass; `rtl` not yet judged in a whole run | sign-off |
+| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | not yet judged | sign-off `ir` |
+| power | reported | 64.7 mW at TT | not yet judged | sign-off `power` |
+| routing, DRC, LVS | M1 to M7, no violation | pass | routing and LVS pass; DRC not yet judged | sign-off |
+| scan | 16 + 1 chains, flushed | 17 chains flush | 17 chains flush, chain 9 at 834 flops | `make checks` |
+| function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 96.7% and 95% of mutants | sign-off (1.1: `eco1_function`) |
+| hand-off views | committed views equal the built ones | 7 of 7 | 7 of 7, scan_en arcs in the shift views | sign-off `rebuilt`, view checks |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and register documents, the review
-table with both reviews' cases, the bit-exact reference model with its
-containment self-test, the Murphi models of the cache protocol, the full RTL
-at one dot-product unit, the unit benches and the twelve-run testbench
-(Verilator and the four-state simulator), the flow from synthesis to GDS in
-the frozen outline with its routed ECO stage, the hand-off views for both
-modes at SS and FF (committed in `views/`), the integration notes, and the
-project's own checks, each seen to fail on a planted fault. The sign-off
-command passes every check with an empty `signoff/pending`.
+Closed for 1.0: the specification, the interface and register documents,
+the review table, the reference model, the Murphi models of the cache
+protocol, the RTL, the benches, the flow to GDS in the frozen outline, the
+hand-off views, the integration notes and the project's own checks. Its
+sign-off passes with an empty `signoff/pending`.
 
-Open, and not failing any check:
+Closed for change 1: the register is specified in the register map, the
+interface and the specification; findings 12 to 15 of its review are in the
+review table; both Murphi models carry the bit (the message model in full,
+the pipeline model in a run at one line and two instances) with the new
+invariant and three broken variants that fail; the RTL and bench patches;
+the ECO stage with its equivalence proofs; the 1.1 views; CI runs the
+sign-off RTL checks of both levels.
 
-- The sign-off runs passed with notes that say what they did not judge: the
-  DRC deck ran on 77 of the die's 384 windows, and 47,900 markers in 13 rules
-  that stock blocks also break were not judged; ASAP7 has no LVS deck, so
-  the GDS's metal and vias were traced to the cells' pins; the equivalence
-  of the routed netlist rests on random cycles for 468 of 42,281 compare
-  points (`make equivalence` proves the stitched netlist in full); SRAM
-  timing, power and IR drop rest on typical-only views.
-- Two mutants survive the sign-off command's mutant check (the leading-one
-  flag of bits 119 and 118, and the eligible flag of slot 10). `make
-  mutant-proofs` proves both equal to the design by induction (74 runs as
-  expected, about 27 minutes on four threads, outside CI); the cache proof
-  rests on two intake rules that are checked in all twelve bench runs
-  (`make mutant-environment`) but not proved. `tb/README.rst` gives the
-  details.
-- `scan_en` has no arc in the timing views and is held by case analysis in
-  both sign-off modes, so the switch between shift and capture is not timed
-  in the block; the integration notes say how the top covers it.
+Open:
+
+- Release 1.1 is not signed off. The whole sign-off run of the eco1
+  configuration on the 1.1 build, started after the run lost to the
+  out-of-memory killer, had not ended at the time of this commit, and no
+  `--release` run has judged 1.1. The next step is one `make signoff` from a
+  clean checkout, then `signoff run signoff/solleret_itu_eco1.toml
+  --release` after it.
+- Two forms of the exception that holds the cross-clock `scan_en` paths to
+  one shift period failed the sign-off `exceptions` check (matched no path);
+  the third form, from the port, passed `exceptions` and `constrained` on
+  the 1.0 layout in a run of the shift mode alone, not yet in a whole run.
+- The ECO costs the lookup stage 25 ps: its worst path is 935.6 ps against
+  943, and setup at SS is +15.5 ps (sign-off) against +32.2 in 1.0.
+- The sign-off notes of 1.0 stand for both releases: the DRC deck ran on 77
+  of 384 windows, with 47,900 markers in 13 stock-broken rules not judged;
+  ASAP7 has no LVS deck; the routed equivalence rests on random cycles for
+  some compare points; SRAM figures rest on typical-only views.
+- Two mutants survive the sign-off mutant check in both releases and are
+  proved equal to the design by `make mutant-proofs` (outside CI).
 - Port skew passes with 6 ps to spare, and hold at FF with 10.6 ps.
-- DOT_UNITS = 2 is not run by the top-level bench, which cannot override
-  parameters; the unit benches cover the datapath at both counts.
-- The size is 26% above the planned 52,000 cells; the specification corrects
-  the plan.
-- The clock tree's wires keep double spacing only, since the router dropped
-  double width.
-- The release run was started beside `make signoff`'s own sign-off run on
-  the same build, not after it (`runs/release_1_0.rst`).
+- DOT_UNITS = 2 is not run by the top-level bench; the size is 26% above the
+  planned 52,000 cells; the clock tree's wires keep double spacing only.
 
 ## Building and testing
 
 The test command is `make test`: the model self-test, the unit benches and
 the top-level bench. CI (`.ci/run`) runs it together with the sign-off
-command's RTL checks (lock, design, bench, coverage, mutants) and `make
+command's RTL checks (lock, design, bench, coverage, mutants) of both
+levels, 1.1 on the patched copy, and `make
 flow-ci` (synthesis and layout through the stitched placement, the floorplan
 check with its bad copies, the planted faults of the flow, the early
 sign-off and equivalence).
@@ -116,10 +134,13 @@ sign-off and equivalence).
 | `make mutant-proofs`, `make mutant-environment` | proofs that the two surviving mutants equal the design, and the bench check of the proofs' intake rules (outside CI) |
 | `make handoff`, `make views` | LEF, Liberty for both modes at SS and FF, netlist, SPEF, SDC, GDS and the two reports; `views` copies the committed ones into `views/` |
 | `make clock-figures` | insertion delay, skew and slew of both clocks per corner |
-| `make signoff` | the whole flow, the hand-off, the sign-off command and the project's checks; its last line is the verdict, and it fails unless that is SIGNOFF PASS with every check passing |
+| `make eco1-project`, `make eco1-bench` | the patched copy of change 1 and its bench |
+| `make eco1`, `make eco1-handoff`, `make eco1-views` | the ECO of change 1 on the routed 1.0 database, and the 1.1 views |
+| `make signoff` | both levels from a clean checkout: the 1.0 flow, the ECO, the hand-off views, the sign-off command on both configurations and the project's checks on both layouts; its last lines are the two verdicts, and it fails unless both are SIGNOFF PASS with every check passing |
 
-A release is `make signoff` from a clean checkout with an empty `build/`,
-then `signoff run signoff/solleret_itu.toml --release`. The project's own
+A release is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+with an empty `build/`, then `signoff run signoff/solleret_itu_eco1.toml
+--release` once it has ended. The project's own
 checks are listed in `doc/checks.rst`. The project needs Verilator,
 OpenROAD, KLayout, Python 3 with NumPy, the ASAP7 kit and the OpenROAD
 flow's ASAP7 platform, the `signoff` command, which is the project's
@@ -136,5 +157,8 @@ run. `build/` holds every result and is never committed.
 - `doc/design_review.rst`: the review findings of the plan and their tests.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/checks.rst`: the project's own checks.
-- `views/`: the committed hand-off views (generated).
+- `doc/releases.rst`: the releases, their commits and verdicts.
+- `views/`, `views/eco1/`: the committed hand-off views of 1.0 and 1.1
+  (generated).
+- `eco/`: the patches and ECO scripts of change 1.
 - `runs/`: the table of runs and a record of each run that decided something.
