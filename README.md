@@ -63,10 +63,11 @@ in their rows. The 1.0 figures are those of the release 1.0 build.
 | ECO: cells added, removed, resized, moved | at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | sign-off `frozen` (`eco1_layout`) |
 | ECO: nets rerouted | at most 45 | n/a | 37 | sign-off `frozen` (`eco1_layout`) |
 | ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | pass | sign-off `frozen` |
-| equivalence | final netlist equal to synthesis and RTL | pass | `equiv` pass; `rtl` not yet judged in a whole run | sign-off |
-| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | not yet judged | sign-off `ir` |
-| power | reported | 64.7 mW at TT | not yet judged | sign-off `power` |
-| routing, DRC, LVS | M1 to M7, no violation | pass | routing and LVS pass; DRC not yet judged | sign-off |
+| equivalence | final netlist equal to synthesis and RTL | pass | `equiv` and `rtl` pass | sign-off (1.1: `release_1_1`) |
+| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | `ir` passes | sign-off `ir` |
+| power | reported | 64.7 mW at TT | `power` passes | sign-off `power` |
+| routing, DRC, LVS | M1 to M7, no violation | pass | `routing`, `drc` and `lvs` pass | sign-off |
+| timing audit (sdc, constrained, exceptions, clocks) | pass | pass | not ended in the session | sign-off |
 | scan | 16 + 1 chains, flushed | 17 chains flush | 17 chains flush, chain 9 at 834 flops | `make checks` |
 | function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 96.7% and 95% of mutants | sign-off (1.1: `eco1_function`) |
 | hand-off views | committed views equal the built ones | 7 of 7 | 7 of 7, scan_en arcs in the shift views | sign-off `rebuilt`, view checks |
@@ -91,8 +92,11 @@ Open:
 
 - Release 1.1 is not signed off. The whole sign-off run of the eco1
   configuration on the 1.1 build, started after the run lost to the
-  out-of-memory killer, had not ended at the time of this commit, and no
-  `--release` run has judged 1.1. The next step is one `make signoff` from a
+  out-of-memory killer, passed every check that ended (25, with `frozen`,
+  `equiv`, `rtl`, `slack`, `bench`, `gatesim`, `mutants`, `drc` and `ir`
+  among them), but its timing audit (`sdc`, `constrained`, `exceptions`,
+  `clocks`) and `goals` had not ended when the session closed, and no
+  `--release` run has judged 1.1 (`runs/release_1_1.rst`). The next step is one `make signoff` from a
   clean checkout, then `signoff run signoff/solleret_itu_eco1.toml
   --release` after it.
 - Two forms of the exception that holds the cross-clock `scan_en` paths to
