@@ -16,6 +16,14 @@ FAULTS = {
          "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
          "assign found_replaceable = 1'b0;"),
     ],
+    "valid_hits": [
+        ("instance_cache.sv",
+         "assign found_valid = (found_state == VALID) & !cache_disable;",
+         "assign found_valid = (found_state == VALID);"),
+        ("instance_cache.sv",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
+         "assign found_replaceable = 1'b0;"),
+    ],
     "pending_attaches": [
         ("instance_cache.sv",
          "assign found_pending = (found_state == PENDING) & !cache_disable;",
