@@ -15,19 +15,29 @@ version  commit     verdicts                                                    
 
                     ``--release``: SIGNOFF PASS solleret_itu: 30 passed; not
                     applicable: frozen, antenna, levels, faults
-1.1      none yet   not released: ``make signoff`` of candidate 799ba91 gave       ``runs/release_1_1.rst``
-                    SIGNOFF PASS for solleret_itu, and its solleret_itu_eco1
-                    run was lost to the out-of-memory killer; no ``--release``
-                    run has judged 1.1
+1.1      e9efc2b    ``make signoff``: SIGNOFF PASS solleret_itu: 29 passed;        ``runs/release_1_1.rst``
+                    not applicable: frozen, antenna, levels, faults, record
+
+                    ``make signoff``: SIGNOFF PASS solleret_itu_eco1: 30
+                    passed; not applicable: antenna, levels, faults, record
+
+                    ``--release`` of the same build: SIGNOFF PASS
+                    solleret_itu_eco1: 31 passed; not applicable: antenna,
+                    levels, faults
 =======  =========  =============================================================  ======================
 
 Release 1.1 is release 1.0 with change 1 (cache disable), made as an ECO
 on the routed 1.0 database, and its views are in ``views/eco1``. From 1.1
 on, ``make signoff SIGNOFF_FLAGS=--record`` records the release build's
 figures in runs/signoff.csv, and the ``--release`` run of the ECO level
-follows once it has ended.
+follows once it has ended. Release 1.1 was judged with the bench patch of
+its commit. The three bench cases of change 1 added after it (CONTROL write
+timing, CONTROL writes cut off by an APB reset, the bit changed with rays
+waiting) were run on the patched RTL afterwards and are not part of its
+sign-off runs.
 
 Release 1.0 is the block as first signed off. Its ``--release`` run was
 started beside the sign-off run of ``make signoff`` on the same build, not
 after it. The figures of runs/signoff.csv before release 1.1 came from the
-whole run of commit aa5fb25, not from the release build.
+whole run of commit aa5fb25, not from the release build. Since release 1.1
+the file holds the rows of the 1.1 release build for both levels.

@@ -44,4 +44,5 @@ frozen, gate leaf x8   routed ECO       +17.7     0        +10.5     0         0
 gate leaves x8         routed ECO       +22.3     0        +11.4     0         0      20,063     ``signoff_frozen``
 release 1.0            sign-off         +32.2     0        +10.6     0         0      20,063     ``release_1_0``
 ECO of change 1        ECO finish       +6.6      0        +10.5     0         0      20,064     ``eco1``
+release 1.1            sign-off         +15.5     0        +10.6     0         0      20,064     ``release_1_1``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
