@@ -269,7 +269,11 @@ A write of CONTROL is performed in one core cycle, after the setup cycle of
 its access and before the access completes (see APB port), and does not wait
 for rays in flight. Every lookup in a later core cycle sees the new value.
 A ray accepted after the access has completed is therefore looked up with
-the new value. A ray accepted earlier may be looked up with either value,
+the new value. A ray accepted at or before the ``pclk`` edge that ends the
+setup cycle is looked up with the old value when its intake lookup is made
+in the cycle after it is accepted, which is the case when no ray is ahead
+of it in the input registers, a slot is free and no retry holds the lookup.
+Any other ray accepted before completion may be looked up with either value,
 and a ray that waits for a locked line is retried with the value in force at
 its retry. Rays already attached to a line and fills in progress are not
 affected, and a change of the bit never retries a waiting ray early.

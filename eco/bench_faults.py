@@ -52,6 +52,55 @@ FAULTS = {
          "    if (reset) begin\n      cache_disable <= 1'b0;\n    end else if (write_control) begin",
          "    if (write_control) begin"),
     ],
+    "late_bit": [
+        ("instance_cache.sv",
+         "assign found_valid = (found_state == VALID) & !cache_disable;",
+         "logic [39:0] cache_disable_late;\n"
+         "  always_ff @(posedge clk) cache_disable_late <= {cache_disable_late[38:0], cache_disable};\n"
+         "  assign found_valid = (found_state == VALID) & !cache_disable_late[39];"),
+        ("instance_cache.sv",
+         "assign found_pending = (found_state == PENDING) & !cache_disable;",
+         "assign found_pending = (found_state == PENDING) & !cache_disable_late[39];"),
+        ("instance_cache.sv",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
+         "assign found_replaceable = (found_state == VALID) & cache_disable_late[39] & !found_readers;"),
+    ],
+    "fill_released_by_bit": [
+        ("instance_cache.sv",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;\n"
+         "  logic cache_disable_last;\n"
+         "  always_ff @(posedge clk) cache_disable_last <= cache_disable;"),
+        ("instance_cache.sv",
+         "assign woken[slot] = (state == WAIT_FILL) & on_beat_line[slot] & beat_completes;",
+         "assign woken[slot] = (state == WAIT_FILL) & ((on_beat_line[slot] & beat_completes) | (cache_disable != cache_disable_last));"),
+    ],
+    "lock_released_by_bit": [
+        ("instance_cache.sv",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
+         "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;\n"
+         "  logic cache_disable_last;\n"
+         "  always_ff @(posedge clk) cache_disable_last <= cache_disable;"),
+        ("instance_cache.sv",
+         "end else if (on_issue_line[slot] & issue_unlocks) begin\n          eligible[slot] <= 1'b1;",
+         "end else if ((on_issue_line[slot] & issue_unlocks) | (cache_disable != cache_disable_last)) begin\n          eligible[slot] <= 1'b1;"),
+    ],
+    "eager_read_copy": [
+        ("apb_registers.sv",
+         "    held_wdata <= apb_pwdata;\n  end\n",
+         "    held_wdata <= apb_pwdata;\n  end\n\n"
+         "  logic control_copy;\n"
+         "  always_ff @(posedge pclk) begin\n"
+         "    if (core_in_reset) begin\n"
+         "      control_copy <= 1'b0;\n"
+         "    end else if (apb_psel & !apb_penable & apb_pwrite & (select == CONTROL)) begin\n"
+         "      control_copy <= apb_pwdata[0];\n"
+         "    end\n"
+         "  end\n"),
+        ("apb_registers.sv",
+         "CONTROL: read_value = {31'd0, cache_disable};",
+         "CONTROL: read_value = {31'd0, control_copy};"),
+    ],
     "replaced_with_readers": [
         ("instance_cache.sv",
          "assign found_replaceable = (found_state == VALID) & cache_disable & !found_readers;",
