@@ -15,8 +15,8 @@ Two releases exist (Solleret-ITU releases). Release 1.1 is release 1.0
 with change 1, the CONTROL register and its CACHE_DISABLE bit, made as an
 ECO on the routed 1.0 database. It keeps the outline, the pins and their
 order, the power grid and the place of every 1.0 cell, so everything below
-holds for both releases unless a section says otherwise. Release 1.1 section
-gives what changed.
+holds for both releases unless a section says otherwise. The sections Timing
+margins, Scan enable in release 1.1 and Hand-off give what changed.
 
 The figures below are those of release 1.0 (commit ec3f2bc): the sign-off
 figures come from its release run (run ``release_1_0``), and the clock
@@ -353,20 +353,24 @@ a warm cache, one ray every six cycles). Both figures are from run
 Timing margins
 --------------
 
-=============================================  =========  ===================
-figure                                         value      run
-=============================================  =========  ===================
-worst setup slack, functional, SS              +32.2 ps   ``release_1_0``
-worst hold slack, FF                           +10.6 ps   ``release_1_0``
-worst hold slack, SS                           +27.7 ps   ``release_1_0``
-skew of port registers, SS (47.2 ps allowed)   41.2 ps    ``release_1_0``
-worst setup slack, SS (layout tool)            +22.3 ps   ``signoff_frozen``
-worst hold slack, FF (layout tool)             +11.4 ps   ``signoff_frozen``
-=============================================  =========  ===================
+=============================================  =========  =========  ===================
+figure                                         1.0        1.1        run
+=============================================  =========  =========  ===================
+worst setup slack, functional, SS              +32.2 ps   +15.5 ps   ``release_1_0``, ``release_1_1``
+worst hold slack, FF                           +10.6 ps   +10.6 ps   ``release_1_0``, ``release_1_1``
+worst hold slack, SS                           +27.7 ps   +27.7 ps   ``release_1_0``, ``release_1_1``
+skew of port registers, SS (47.2 ps allowed)   41.2 ps    41.2 ps    ``release_1_0``, ``release_1_1``
+worst setup slack, SS (layout tool)            +22.3 ps   +6.6 ps    ``signoff_frozen``, ``eco1``
+worst hold slack, FF (layout tool)             +11.4 ps   +10.5 ps   ``signoff_frozen``, ``eco1``
+=============================================  =========  =========  ===================
 
 The sign-off figures are those of the sign-off command, with extracted wires
-and 5% OCV. The last two rows are the layout tool's own timing of the same
-layout after the ECO.
+and 5% OCV, from the release build of each release. The last two rows are
+the layout tool's own timing of each layout after its last repair. In 1.1
+the lookup stage carries the cache-disable terms, which take 16.7 ps of the
+functional setup margin at SS. Shift-mode setup at SS is 3.6 ps less than in
+1.0 (+293.8 ps), and hold, skew and clock slew are the same in both
+releases.
 
 Timing at the top will not see these margins in full:
 

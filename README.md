@@ -11,19 +11,19 @@ closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](doc/images/routed_1_1.png)
 
-The picture is the routed layout of the release 1.1 candidate (230.04 by
-153.36 um, M1 to M7 shown, `make eco1-picture`): the stash pair at the
-north-west corner, the reorder pair at the north-east corner, the record
-SRAMs on the south edge, and the bus band between record 1 and record 2. It
-differs from release 1.0 (`doc/images/routed.png`) by 15 cells near the
-APB block and the cache's lookup logic.
+The picture is the routed layout of release 1.1 (230.04 by 153.36 um, M1
+to M7 shown, `make eco1-picture`): the stash pair at the north-west corner,
+the reorder pair at the north-east corner, the record SRAMs on the south
+edge, and the bus band between record 1 and record 2. It differs from
+release 1.0 (`doc/images/routed.png`) by 15 cells near the APB block and
+the cache's lookup logic.
 
 ## Releases
 
 | version | commit | state | record |
 |---|---|---|---|
 | 1.0 | ec3f2bc | signed off: `make signoff` and `--release` both SIGNOFF PASS | `runs/release_1_0.rst` |
-| 1.1 | (candidate 5b7d665) | **not signed off**: no `make signoff` has yet given SIGNOFF PASS for both levels, and no `--release` run has judged it | `runs/release_1_1.rst`, `runs/eco1.rst` |
+| 1.1 | e9efc2b | signed off: `make signoff` SIGNOFF PASS for both levels, `--release` SIGNOFF PASS for the ECO level | `runs/release_1_1.rst`, `runs/eco1.rst` |
 
 Release 1.1 is release 1.0 with change 1, the CONTROL register at APB
 offset 0x014 whose bit 0, CACHE_DISABLE, runs the unit with its instance
@@ -39,37 +39,39 @@ releases with their verdicts.
 
 ## Targets and results
 
-Release 1.0 is **signed off**, and release 1.1 is **not signed off yet**.
-`make signoff` from a clean clone of commit 799ba91 (run `release_1_1`)
-rebuilt and signed off the 1.0 level again (`SIGNOFF PASS solleret_itu: 29
-passed; not applicable: frozen, antenna, levels, faults, record`), built the
-ECO, passed the project's checks and view checks on both layouts, and lost
-its 1.1 sign-off run to the out-of-memory killer after 16 checks had passed.
-The 1.1 figures below are from that build and from the sign-off runs named
-in their rows. The 1.0 figures are those of the release 1.0 build.
+Releases 1.0 and 1.1 are **signed off**. The 1.1 column comes from one
+build alone (run `release_1_1`): `make signoff SIGNOFF_FLAGS=--record` from
+a clean clone of commit e9efc2b gave `SIGNOFF PASS solleret_itu: 29 passed;
+not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS
+solleret_itu_eco1: 30 passed; not applicable: antenna, levels, faults,
+record`, with the hand-off views and the project's checks passing on both
+layouts, and `signoff run signoff/solleret_itu_eco1.toml --release` on the
+same build gave `SIGNOFF PASS solleret_itu_eco1: 31 passed; not applicable:
+antenna, levels, faults`. The 1.0 column is the release 1.0 build's, and
+the same `make signoff` gave 1.0 the same figures again.
 
 | target | limit | 1.0 | 1.1 | run |
 |---|---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +15.5 ps at SS; hold +10.6 ps at FF; all 42 items pass | sign-off `slack` (1.1: `release_1_1`) |
-| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS | 41.2 ps at SS | sign-off `clocks` (1.1: `eco1_layout`) |
-| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | pass | sign-off `clocks` |
+| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +15.5 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | sign-off `slack` |
+| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS | 41.2 ps at SS | sign-off `clocks` |
+| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | 35.6 ps | sign-off `clocks` |
 | cache-hit latency | at most 38 cycles | 35 cycles | 35 cycles | bench `hit_latency` |
 | ray rate | 176.5 M rays/s | 176.7 M rays/s | 176.7 M rays/s | bench `workload` |
 | stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 661.8 to 920.4 ps | 29 stages, lookup 935.6 ps | `make checks` |
 | fan-out of datapath registers | at most 24 sinks | 23 | 23 | `make checks` |
 | SLVT share | at most 25% of cells | 3.2% | 3.2% | `make checks` |
-| die outline | 230.04 x 153.36 um, at most 35,279 um2 | 35,278.9 um2 | unchanged (frozen `outline`) | sign-off `goals`, `frozen` |
+| die outline | 230.04 x 153.36 um, at most 35,279 um2 | 35,278.9 um2 | 35,278.9 um2, outline frozen | sign-off `goals`, `frozen` |
 | utilization | 54% at the floorplan | 59.6% routed | 59.6% routed | sign-off, `make checks` |
-| ECO: cells added, removed, resized, moved | at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | sign-off `frozen` (`eco1_layout`) |
-| ECO: nets rerouted | at most 45 | n/a | 37 | sign-off `frozen` (`eco1_layout`) |
-| ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | pass | sign-off `frozen` |
-| equivalence | final netlist equal to synthesis and RTL | pass | `equiv` and `rtl` pass | sign-off (1.1: `release_1_1`) |
-| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | `ir` passes | sign-off `ir` |
-| power | reported | 64.7 mW at TT | `power` passes | sign-off `power` |
-| routing, DRC, LVS | M1 to M7, no violation | pass | `routing`, `drc` and `lvs` pass | sign-off |
-| timing audit (sdc, constrained, exceptions, clocks) | pass | pass | not ended in the session | sign-off |
+| ECO: cells added, removed, resized, moved | at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ECO: nets rerouted | at most 45 | n/a | 37 | sign-off `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | 7 of 7 | sign-off `frozen` |
+| equivalence | final netlist equal to synthesis and RTL | pass | pass | sign-off `equiv`, `rtl` |
+| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | 1.22% (VDD), 1.88% (VSS) | sign-off `ir` |
+| power | reported | 64.7 mW at TT | 64.7 mW at TT | sign-off `power` |
+| routing, DRC, LVS | M1 to M7, no violation | pass | pass | sign-off |
+| timing audit (sdc, constrained, exceptions, clocks) | pass | pass | pass | sign-off |
 | scan | 16 + 1 chains, flushed | 17 chains flush | 17 chains flush, chain 9 at 834 flops | `make checks` |
-| function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 96.7% and 95% of mutants | sign-off (1.1: `eco1_function`) |
+| function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 29 of 30 and 19 of 20 mutants | sign-off |
 | hand-off views | committed views equal the built ones | 7 of 7 | 7 of 7, scan_en arcs in the shift views | sign-off `rebuilt`, view checks |
 
 ## What is closed and what is open
@@ -88,23 +90,28 @@ invariant and three broken variants that fail; the RTL and bench patches;
 the ECO stage with its equivalence proofs; the 1.1 views; CI runs the
 sign-off RTL checks of both levels.
 
+Closed for release 1.1: its sign-off from a clean checkout, both levels and
+the release run, with an empty `signoff/pending` (`runs/release_1_1.rst`).
+
 Open:
 
-- Release 1.1 is not signed off. The whole sign-off run of the eco1
-  configuration on the 1.1 build, started after the run lost to the
-  out-of-memory killer, passed every check that ended (25, with `frozen`,
-  `equiv`, `rtl`, `slack`, `bench`, `gatesim`, `mutants`, `drc` and `ir`
-  among them), but its timing audit (`sdc`, `constrained`, `exceptions`,
-  `clocks`) and `goals` had not ended when the session closed, and no
-  `--release` run has judged 1.1 (`runs/release_1_1.rst`). The next step is one `make signoff` from a
-  clean checkout, then `signoff run signoff/solleret_itu_eco1.toml
-  --release` after it.
-- Two forms of the exception that holds the cross-clock `scan_en` paths to
-  one shift period failed the sign-off `exceptions` check (matched no path);
-  the third form, from the port, passed `exceptions` and `constrained` on
-  the 1.0 layout in a run of the shift mode alone, not yet in a whole run.
+- Three bench cases of change 1 were added after the release (commit
+  0ab613b): the time a CONTROL write takes effect, CONTROL writes cut off by
+  an APB reset, and the bit changed while rays wait. They pass on the
+  patched RTL and each of their checks was seen to fail on a broken copy
+  (`tb/README.rst` in the patched copy, Checks seen to fail), but release
+  1.1 was judged with the bench of its own commit, without them.
+- A parked ray retried early at a change of the bit shows at the ports only
+  as a changed request count, when the retry falls while the bit is 0 and
+  the bit ends at 1 (the ray then attaches to the pending line), or as a
+  held intake when such retries take the lookup. A retry that finds the
+  line still locked otherwise costs one lookup cycle and nothing else.
+- A ray accepted before a CONTROL write starts is looked up with the old
+  value only when its intake lookup is made in the next cycle. A ray that
+  waits in the input registers can see either value (interface, Cache
+  disable); the bench checks the old value only with the unit idle.
 - The ECO costs the lookup stage 25 ps: its worst path is 935.6 ps against
-  943, and setup at SS is +15.5 ps (sign-off) against +32.2 in 1.0.
+  943, and setup at SS is +15.5 ps against +32.2 in 1.0.
 - The sign-off notes of 1.0 stand for both releases: the DRC deck ran on 77
   of 384 windows, with 47,900 markers in 13 stock-broken rules not judged;
   ASAP7 has no LVS deck; the routed equivalence rests on random cycles for
