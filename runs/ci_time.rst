@@ -1,0 +1,66 @@
+CI time with the change 1 bench
+===============================
+
+``.ci/run`` was run alone on a fresh clone of commit 0ab613b, the first
+commit with the three bench cases added after release 1.1. The tests and the
+flow part ended at 661 s, and the sign-off RTL checks of 1.0 passed (bench at
+539 s, coverage at 548 s, mutants at 904 s). The same checks of the patched
+RTL had not passed the bench after 40 minutes, when the run was stopped: the
+sign-off command's build of the bench had taken 25 minutes, and its
+coverage build was still compiling after 38.
+
+Cause
+-----
+
+Both builds spent their time in one C++ file. The simulator inlines every
+task at each call, and the bench's APB access (about 100 lines with its
+waits and checks) was called from some 220 places through the register
+read, write and expect tasks. The initial process became a single coroutine
+of 257,000 lines, which the compiler cannot split and optimizes slowly:
+
+=================================  ===============  ==================
+bench                              largest file     build at ``-O1``
+=================================  ===============  ==================
+1.0                                9.5 MB           5.2 minutes
+change 1, commit e9efc2b           14.5 MB          about 14 minutes
+change 1, commit 0ab613b           19.0 MB          25 minutes
+change 1, one APB process          5.5 MB           4.2 minutes
+=================================  ===============  ==================
+
+The build times come from the file times of the sign-off runs: 1.0 and
+0ab613b from the CI run alone, e9efc2b from the release build, where the
+other level's sign-off run ran beside it. The last row is a build alone with
+the sign-off command's options.
+
+Fix
+---
+
+One process of the patched bench now makes every APB access, and the access
+task only hands it the request and waits for its result. The access and its
+checks are compiled once. The task keeps the bus lock, so the caller's
+outputs are set before another thread can start an access, and the process
+starts each access in the time step of the call, so every access keeps its
+cycles. The twelve runs pass with the same CONTROL sweep and cut-write
+results as before. The 1.0 bench is left as released.
+
+A task that is kept out of line would have served too, but the simulator
+refuses it for tasks that use the module's variables (IMPURE), which all of
+the bench's tasks do.
+
+Result
+------
+
+``.ci/run`` alone on a fresh clone of commit a817652 passed (exit status 0)
+in 1,099 s (18.3 minutes). The landing CI of commit e9efc2b, before the new
+cases, had taken 2,136 s.
+
+==================================  =========  ===========  ==========
+part                                bench      coverage     mutants
+==================================  =========  ===========  ==========
+sign-off RTL checks, 1.0            636 s      656 s        1,096 s
+sign-off RTL checks, patched RTL    328 s      339 s        841 s
+tests and flow                      ended at 797 s
+==================================  =========  ===========  ==========
+
+The 1.0 mutant check now ends last. Each sign-off run has six cores and the
+tests and flow three, as before, so no check was dropped or moved.

@@ -110,6 +110,10 @@ Open:
   value only when its intake lookup is made in the next cycle. A ray that
   waits in the input registers can see either value (interface, Cache
   disable); the bench checks the old value only with the unit idle.
+- CI takes 18.3 minutes alone, close to its 20-minute aim; the 1.0 mutant
+  check ends last. It had passed 40 minutes with the three new cases until
+  the patched bench made its APB accesses in one process
+  (`runs/ci_time.rst`).
 - The ECO costs the lookup stage 25 ps: its worst path is 935.6 ps against
   943, and setup at SS is +15.5 ps against +32.2 in 1.0.
 - The sign-off notes of 1.0 stand for both releases: the DRC deck ran on 77
@@ -130,7 +134,8 @@ command's RTL checks (lock, design, bench, coverage, mutants) of both
 levels, 1.1 on the patched copy, and `make
 flow-ci` (synthesis and layout through the stitched placement, the floorplan
 check with its bad copies, the planted faults of the flow, the early
-sign-off and equivalence).
+sign-off and equivalence). Run alone on a fresh clone of commit a817652, it
+passed in 18.3 minutes (`runs/ci_time.rst`).
 
 | target | what it does |
 |---|---|
