@@ -101,6 +101,14 @@ Open:
   patched RTL and each of their checks was seen to fail on a broken copy
   (`tb/README.rst` in the patched copy, Checks seen to fail), but release
   1.1 was judged with the bench of its own commit, without them.
+- `make eco1-bench-poppy` fails one run, a listed miss: in the four-state
+  simulator, apb_reset with seed 1 reports "rays stopped during the APB
+  reset" in a CONTROL write cut with the cache disabled. A traced copy of
+  the bench showed 44 rays in flight and the next result 21.8 ns after
+  `presetn` fell, just after the reset, so the check that results leave
+  while `presetn` is low is stricter than its rule. The other eleven runs,
+  seeds 2 to 5 of that run and Verilator seeds 1 to 7 pass
+  (`tb/README.rst` in the patched copy, Cut CONTROL writes).
 - A parked ray retried early at a change of the bit shows at the ports only
   as a changed request count, when the retry falls while the bit is 0 and
   the bit ends at 1 (the ray then attaches to the pending line), or as a
