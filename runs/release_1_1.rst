@@ -7,8 +7,9 @@ the 1.0 flow to GDS, the ECO of change 1 on its routed database, the
 hand-off views of both releases, the sign-off command on both configurations
 side by side (``-j 7`` each) and the project's checks on both layouts. Once
 it had ended, ``signoff run signoff/solleret_itu_eco1.toml --release -j 14
---out build/signoff/release_eco1`` judged the same build. Nothing else ran
-on the machine beside either.
+--out build/signoff/release_eco1`` judged the same build. No other
+sign-off run, simulation, CI run or flow ran beside either, only syntax
+checks of the bench patch.
 
 =======================================  =====================================
 step                                     time
