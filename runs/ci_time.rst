@@ -62,5 +62,7 @@ sign-off RTL checks, patched RTL    328 s      339 s        841 s
 tests and flow                      ended at 797 s
 ==================================  =========  ===========  ==========
 
-The 1.0 mutant check now ends last. Each sign-off run has six cores and the
+Run again alone on commit e9b186f, whose bench patch differs only in its
+documentation, ``.ci/run`` passed in 1,051 s (17.5 minutes). The 1.0 mutant
+check now ends last. Each sign-off run has six cores and the
 tests and flow three, as before, so no check was dropped or moved.

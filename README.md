@@ -143,7 +143,8 @@ levels, 1.1 on the patched copy, and `make
 flow-ci` (synthesis and layout through the stitched placement, the floorplan
 check with its bad copies, the planted faults of the flow, the early
 sign-off and equivalence). Run alone on a fresh clone of commit a817652, it
-passed in 18.3 minutes (`runs/ci_time.rst`).
+passed in 18.3 minutes, and in 17.5 minutes on commit e9b186f
+(`runs/ci_time.rst`).
 
 | target | what it does |
 |---|---|
