@@ -3,7 +3,13 @@ set_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+# The core period is 943 ps for releases 1.0 and 1.1. The 1.15 GHz grade sets
+# CORE_PERIOD_PS to 869, and every bound below that is one core period follows.
+set core_period 943
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,16 +84,16 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # The APB handshake passes two-stage synchronizers each way, and the address,
 # data and read words are held while it is up, so only a bound of one core
 # period is kept on these paths and hold is not checked.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # resets
 # Both resets assert asynchronously at the first stage of their three-stage
 # synchronizers and release through them, so the pin needs a bound of one
 # period of its own clock but no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

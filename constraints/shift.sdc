@@ -3,6 +3,10 @@ set_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # clocks
+set core_period 943
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -62,16 +66,16 @@ set_input_delay {*}$apb -min 0 [get_ports scan_en] -add_delay
 # No chain crosses between the clocks, and the functional crossings are the
 # handshake's synchronized paths, so they keep the bound of the functional
 # mode and no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # resets
 # Both resets assert asynchronously at the first stage of their three-stage
 # synchronizers and release through them, so the pin keeps the bound of the
 # functional mode but no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

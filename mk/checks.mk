@@ -35,14 +35,17 @@ check-fanout:
 	@$(call run_check,$(PYTHON) scripts/fanout.py $(CHECK_NETLIST),$(CHECKS_BUILD)/fanout.txt)
 
 # stage delays, timed in the functional mode at SS
+# The constraints take the core period from CORE_PERIOD_PS, which a grade
+# sets, and the report judges the stages against the same period.
+CHECK_PERIOD ?= 943
 stage_timer = rm -f $(2)/registers.tsv $(2)/paths.tsv; \
-	STAGE_DEF=$(1) STAGE_SPEF=$(CHECK_SPEF) STAGE_OUT=$(2) $(OPENROAD) -no_init -exit scripts/stage_delays.tcl > $(2)/timer.log 2>&1 \
+	CORE_PERIOD_PS=$(CHECK_PERIOD) STAGE_DEF=$(1) STAGE_SPEF=$(CHECK_SPEF) STAGE_OUT=$(2) $(OPENROAD) -no_init -exit scripts/stage_delays.tcl > $(2)/timer.log 2>&1 \
 	|| { tail -20 $(2)/timer.log; echo "FAIL stage delays can't be judged: the timer stopped"; exit 1; }
 
 check-stage-delays:
 	@mkdir -p $(CHECKS_BUILD)/stages
 	@$(call stage_timer,$(CHECK_DEF),$(CHECKS_BUILD)/stages)
-	@$(call run_check,$(PYTHON) scripts/stage_delays.py $(CHECKS_BUILD)/stages,$(CHECKS_BUILD)/stage_delays.txt)
+	@$(call run_check,$(PYTHON) scripts/stage_delays.py $(CHECKS_BUILD)/stages --period $(CHECK_PERIOD),$(CHECKS_BUILD)/stage_delays.txt)
 
 # The sign-off command's clocks check judges the clock arrival at the
 # registers on port paths, so no script of the project measures it again.
@@ -66,7 +69,7 @@ check-stage-delays-fails:
 	@awk '/^DIEAREA/ { corner = "PLACED ( " $$7 " " $$8 " )" } \
 	  /u_dot\.stage4_/ && /PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, corner) } { print }' $(CHECK_DEF) > $(CHECKS_BUILD)/bad/stage_moved.def
 	@$(call stage_timer,$(CHECKS_BUILD)/bad/stage_moved.def,$(CHECKS_BUILD)/bad/stages)
-	@$(call expect_failure,$(PYTHON) scripts/stage_delays.py $(CHECKS_BUILD)/bad/stages,$(CHECKS_BUILD)/bad/stage_delays.txt,FAIL stage delays.*dot product 4)
+	@$(call expect_failure,$(PYTHON) scripts/stage_delays.py $(CHECKS_BUILD)/bad/stages --period $(CHECK_PERIOD),$(CHECKS_BUILD)/bad/stage_delays.txt,FAIL stage delays.*dot product 4)
 
 # thirty more loads on the output of the netlist's first scan flop
 check-fanout-fails:

@@ -3,8 +3,6 @@ import argparse
 import re
 import sys
 
-PERIOD = 943.0
-LOWER = PERIOD / 2
 DATAPATH = r"u_datapath\."
 DOT = DATAPATH + r"gen_dot\[\d+\]\.u_dot\."
 RECIPROCAL = DATAPATH + r"u_reciprocal\."
@@ -83,7 +81,12 @@ def clean(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder with the timer's registers.tsv and paths.tsv")
+    parser.add_argument("--period", type=float, default=943.0, help="the specification's clk period in ps")
+    parser.add_argument("--endpoints", action="store_true", help="add each group's failing endpoints")
     args = parser.parse_args()
+    global PERIOD, LOWER
+    PERIOD = args.period
+    LOWER = PERIOD / 2
 
     registers = {}
     notes = []
@@ -116,6 +119,7 @@ def main():
 
     # worst path into each group, by setup slack
     worst = {}
+    endpoints = {}
     for line in open(f"{args.folder}/paths.tsv"):
         end, start, start_clock, end_clock, slack = line.rstrip("\n").split("\t")
         register = end.rsplit("/", 1)[0]
@@ -127,6 +131,7 @@ def main():
         slack = float(slack)
         if start_clock != "clk" or end_clock != "clk":
             continue
+        endpoints.setdefault(group, []).append(slack)
         if group not in worst or slack < worst[group][0]:
             worst[group] = (slack, clean(start.rsplit("/", 1)[0]), clean(register))
 
@@ -166,6 +171,17 @@ def main():
         else:
             print(f"{name:<26} {counts.get(name, 0):>9}  no clk to clk path")
         print(f"{'':<26} {'':>9}  {reason}")
+
+    if args.endpoints:
+        print()
+        print("clk to clk endpoints of each group at this period: worst and total negative slack, failing endpoints")
+        print(f"{'group':<26} {'endpoints':>9}  {'WNS':>7}  {'TNS':>9}  {'failing':>7}")
+        for name, _, _, _ in groups:
+            slacks = endpoints.get(name, [])
+            if not slacks:
+                continue
+            negative = [slack for slack in slacks if slack < 0]
+            print(f"{name:<26} {len(slacks):>9}  {min(slacks):>7.1f}  {sum(negative):>9.1f}  {len(negative):>7}")
 
     print()
     print("grouping by register name, the groups above first and the stages after them, first match taken")

@@ -1,6 +1,6 @@
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
-@@ -20,9 +20,6 @@
+@@ -24,9 +24,6 @@
  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
  
@@ -10,7 +10,7 @@
  # electrical
  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
  set_load 10 [all_outputs]
-@@ -46,6 +43,8 @@
+@@ -50,6 +47,8 @@
  set_input_delay {*}$core -min 0 $core_scan_in
  set_output_delay {*}$core -max 2500 $core_scan_out
  set_output_delay {*}$core -min 0 $core_scan_out
@@ -19,8 +19,8 @@
  set_input_delay {*}$core -max 2500 [get_ports scan_en]
  set_input_delay {*}$core -min 0 [get_ports scan_en]
  
-@@ -67,6 +66,13 @@
- set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+@@ -71,6 +70,13 @@
+ set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
  
 +# scan_en reaches the registers and clock gates of both clocks, and each of
