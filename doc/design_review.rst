@@ -332,3 +332,86 @@ lines, bounded waits with no deadlock of the stash, the base write barrier,
 the counters, the core reset clearing the bit and an APB reset alone keeping
 it, the crossing of the new flop under the bound for its clock, and the new
 flop as a listed clock-tree exception on a ``clk`` chain.
+
+Review of the 1.15 GHz grade
+----------------------------
+
+The grade (release 1.2) closes the release 1.1 function at 869 ps in the 1.1
+footprint. Its plan and its draft limits were reviewed independently before
+design work, against the requirements and the release 1.1 documents and
+views. Each finding was shown with a failing case, and the plan and the
+limits were fixed as below. The grade's three findings take rows 19 to 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 6 26 24 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 19
+     - Port budgets written as a share of the period relax the port delays
+       of the requirements. The draft limits gave the L1 port 49.9% of
+       869 ps (434 ps) in place of 470 ps, so sign-off would accept a block
+       path of 405 ps. With the L1 side using its full 470 ps, the two total
+       875 ps against the 839 ps that the period leaves after uncertainty.
+       The bus fails the same way by 40 ps and the ray port by 30 ps. The
+       1.1 port paths read from the 1.1 views take at most 376, 320 and
+       205 ps, so the fixed delays fit at 869 ps.
+     - high
+     - The grade's limits give every port delay in ns as the requirements
+       do: 380 ps for the ray and result ports, 470 ps for the L1 port,
+       520 ps at each end of the bus, 2.5 ns for APB and 2.5 ns for every
+       port in shift mode.
+     - The grade's sign-off ``sdc`` and ``slack`` checks with the locked
+       port delays. The port paths of each interface in the run record
+       ``g1150``.
+     - planned
+   * - 20
+     - The chip's IR-drop budget no longer adds up. The integration notes
+       split 3% per rail at 64.7 mW, the block taking 1.22% on VDD and
+       1.88% on VSS and the top 1.78% and 1.12%. At 869 ps the power rises
+       by about 8.5%, the block's drop to about 1.32% and 2.04%, and the
+       drop of a top grid closed to its 1.1 share to about 1.93% and
+       1.22%. Each rail then sums to about 3.25%, while the block alone
+       passes its own 3%.
+     - medium
+     - The grade's grid keeps each rail at or under its 1.1 drop where the
+       outline and the M8 and M9 straps allow. The grade's integration
+       notes give its power, each rail's drop and the share left to the
+       top.
+     - The grade's sign-off ``ir`` and ``power`` checks, each rail compared
+       with release 1.1 in the run record ``g1150``. The grade's column in
+       the integration notes.
+     - planned
+   * - 21
+     - The draft's catch-all port entry for functional mode, as a share of
+       the period, also scales the ``pclk`` scan chain. ``scan_in[16]`` and
+       ``scan_out[16]`` would be bound to 40.3% of 5 ns (2,015 ps) in place
+       of 380 ps.
+     - low
+     - Every port entry is given in ns, as in the block's limits.
+     - The grade's sign-off ``sdc`` check.
+     - planned
+
+The review also worked through these cases without finding a fault: the
+rate goal (191.8 against 191.6 M rays/s) and the names of its figures, the
+stage count and the stage rule of 434.5 to 869 ps, the speed of SLVT cells
+at SS, the port skew limit with the clock tree's cells kept LVT, the core
+reset notice of 31 cycles (26.9 ns) against the APB side's view of it, the
+held and answer words across the crossing, the timing of a CONTROL write,
+the APB and shift budgets, hold at FF after cells are swapped, and the SLVT
+cap (about 18,000 cells free). The fill, request and retry group (893.2 ps)
+and the APB counters (877.9 ps) are also over 869 ps in release 1.1, and
+the timing of every failing endpoint at 869 ps covers them.
+
+The recheck of the crossing and reset rules at 869 ps (Solleret-ITU
+specification, 1.15 GHz grade) settled a hazard raised at release 1.1 and
+found one more fault. Neither depends on the period, and no review had
+shown either. A launch that meets an APB reset can repeat the previous
+access when the master clears its select asynchronously, and a core reset
+can tear the answer of a read that is completing. Both are described in the
+specification (Crossings at a reset) and stay open.

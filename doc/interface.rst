@@ -15,7 +15,7 @@ Ports
 =====================  ====  =====  =====  ==========================================
 port                   dir   width  edge   function
 =====================  ====  =====  =====  ==========================================
-clk                    in    1      north  core clock, 943 ps
+clk                    in    1      north  core clock, 943 ps (869 ps in release 1.2)
 rst_n                  in    1      north  core reset, active low, asynchronous assert
 pclk                   in    1      north  APB clock, 5 ns, asynchronous to clk
 presetn                in    1      north  APB reset, active low, asynchronous assert
@@ -219,7 +219,8 @@ The issue scheduler starts one ray every 6 / DOT_UNITS cycles, and this is
 the sustained rate of the unit. With ``ray_valid`` and ``res_ready`` held
 high, RECORD_BASE written and all rays hitting the cache, the unit accepts
 and returns one ray every 6 cycles on average with one dot-product unit
-(176.7 million rays per second at 943 ps) and one every 3 cycles with two.
+(176.7 million rays per second at 943 ps, 191.8 million at 869 ps in
+release 1.2) and one every 3 cycles with two.
 Intake alone can take a ray in most cycles, so a burst of up to 66
 rays is accepted faster than it is served. Misses lower the sustained rate
 only when the L1 is slow enough that all 64 slots fill.
@@ -328,13 +329,18 @@ counters and, in release 1.1, CONTROL are cleared. After the reset:
   An access that the APB side handles while it sees the core domain in reset
   completes with PSLVERR and no effect. The core domain holds this notice
   for 31 ``clk`` cycles after edge R + 2, and the APB side sees its end up to
-  three ``pclk`` cycles later (about 9 ``pclk`` cycles in all), so an access
-  that starts shortly after ``rst_n`` rises can still end with PSLVERR.
+  three ``pclk`` cycles later (about 9 ``pclk`` cycles in all, at most
+  46.1 ns at 943 ps and 43.7 ns at 869 ps in release 1.2), so an access that
+  starts shortly after ``rst_n`` rises can still end with PSLVERR.
   Software repeats an access that ends with PSLVERR.
 - An APB access in progress when ``rst_n`` falls completes with PSLVERR and
   no effect, or normally if the core performed it before the reset, in which
   case its effect is lost with the registers. No access in progress takes
   effect after the reset, however short the reset.
+- A read that completes within about one core period after the second
+  ``clk`` edge of the reset can return a mix of its value and the error answer, in
+  ``apb_prdata`` and ``apb_pslverr`` alike. This is an open fault of every
+  release (specification, Crossings at a reset).
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -349,6 +355,16 @@ Rays keep flowing. The record base, BASE_VALID, the counters, CONTROL
 (release 1.1) and the cache are kept. The first access after the APB reset
 completes normally, but it can take more wait states while the handshake of
 the abandoned access returns to idle.
+
+When the master clears ``apb_psel`` or ``apb_penable`` asynchronously as
+``presetn`` falls, and the change lands on the ``pclk`` edge at which the
+APB side would pass an access to the core, the core can perform the
+previous access again, or a mix of the two, in place of the access in
+progress. A repeated write of RECORD_BASE after a core reset sets
+BASE_VALID with a base from before that reset. This is an open fault of
+every release. It cannot happen while the APB inputs meet their input delay
+at every ``pclk`` edge, including the one at which ``presetn`` falls
+(specification, Crossings at a reset).
 
 Requests that meet
 ------------------
@@ -467,7 +483,7 @@ Port timing
 -----------
 
 Port timing at the block's pins counts from the mean clock arrival at the
-registers. Minimum delays are 0.
+registers. Minimum delays are 0. Release 1.2 keeps these delays at 869 ps.
 
 ==========================  ===========  =======================
 interface                   clock        input and output delay

@@ -7,7 +7,8 @@ fetches the 96-byte instance record, transforms the ray into the instance's
 object space, and tests it against the four child boxes of the instance's
 root node. Results leave in arrival order. The unit is one flat hard macro,
 ``solleret_itu``, closed at 943 ps (1.06 GHz) at the SS corner (0.63 V,
-100 C) in the ASAP7 kit.
+100 C) in the ASAP7 kit. Release 1.2 is the same block closed at 869 ps
+(section 1.15 GHz grade).
 
 The ports and registers are specified in the Solleret-ITU interface and the
 Solleret-ITU register map. This document
@@ -478,8 +479,8 @@ check decided and what its runs leave out are in the same document.
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` (943 ps) clocks everything but the APB slave, which runs on ``pclk``
-(5 ns). The two clocks are asynchronous.
+``clk`` (943 ps, or 869 ps in the 1.15 GHz grade) clocks everything but the
+APB slave, which runs on ``pclk`` (5 ns). The two clocks are asynchronous.
 
 Each reset is asserted asynchronously at its pin (``rst_n`` for the core,
 ``presetn`` for APB, both active low) and passes a three-stage synchronizer
@@ -517,6 +518,122 @@ while the acknowledge is up. The APB side's held words have no reset. While
 the core domain is in reset, the APB slave completes each access at once with
 PSLVERR and no effect. It learns this from a two-stage synchronized copy of
 the core domain's reset.
+
+Crossings at a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section are worked from the RTL and the constraints for
+a core period T of 943 ps and, in the 1.15 GHz grade, 869 ps. No simulation
+or proof was run for them. Every path between the clocks reaches the first
+stage of its synchronizer within one core period of its launching edge,
+which is the bound that the constraints keep. The receiving logic acts on a
+new value within three periods of its own clock after that, and can still
+act on the old value up to two periods after it. A change on the APB side is
+therefore acted on in the core within 4T of its ``pclk`` edge (3.77 ns at
+943 ps, 3.48 ns at 869 ps), and the old value is last used 3T after that
+edge (2.83 ns, 2.61 ns). A change in the core is acted on by the APB side
+within T plus 15 ns.
+
+The request and the held words are loaded at one ``pclk`` edge from the same
+launch term. The held words reach the core within one core period, and the
+core first uses them two core edges after the request reaches its first
+synchronizer stage, so they have settled at least one core period before
+they are used. The answer words settle within one core period of the
+answering edge, and the APB side takes them no earlier than two ``pclk``
+periods after it, which leaves 9.06 ns at 943 ps and 9.13 ns at 869 ps.
+Outside a reset the handshake orders every reload. The APB side loads new
+held words only after it has seen the acknowledge low, and the core lowers
+the acknowledge only after it has seen the request low and stopped using
+the words.
+
+APB reset
+^^^^^^^^^
+
+When ``presetn`` falls, the three stages of the APB reset synchronizer clear
+at once and ``apb_pready`` falls with them. The APB side's request, owned,
+releasing and response flops clear at the first ``pclk`` edge at which the
+synchronizer's output reaches them, edge E1 below. The held words have no
+reset, the launch term is not gated by the reset, and the ``pclk``
+synchronizers of the acknowledge and of the core's reset notice have no
+reset either. The core domain does not see ``presetn``.
+
+The core sees a request that was up at E1 fall, and it uses the old held
+words at most 3T after E1. They can be loaded again no earlier than the next
+``pclk`` edge, 5 ns after E1, because a launch needs the request low before
+the edge. That leaves 2.17 ns at 943 ps and 2.39 ns at 869 ps, so a core
+that performs the abandoned access, or drops a base write that waits, does
+so on the words of that access. The core's acknowledge is low within 4T of
+E1, and the APB side acts on it within 5T plus 15 ns (19.7 ns, 19.3 ns).
+That is the third ``pclk`` edge after E1 at the latest, which is no later
+than edge P + 3 of the shortest reset, so at both periods the abandoned
+handshake does not delay the first access after the reset.
+
+The request flop and the clock gate of the held words sample the launch term
+at the same ``pclk`` edge. While ``apb_psel`` and ``apb_penable`` meet their
+input delay, both take the same value. A reset that reaches the request flop
+at that edge then only keeps the request low, or leaves it metastable for
+the core's synchronizer to resolve, and the held words still load the
+access's own values. The core performs the access in progress with its own
+words, or nothing, as the interface allows for a write cut off by an APB
+reset.
+
+A master whose select or enable is cleared asynchronously by the same reset
+breaks that. When the falling select reaches the launch term inside the
+capture window of the edge E0 at which the access would launch, and
+``presetn`` reaches the request flop only after E0, the request flop and the
+clock gate's latch can take different values. With the request set and the
+gate closed, the request rises over the held words of the previous access.
+A gate latch that resolves late can load part of the words, and a master
+that also clears its address and data asynchronously can leave a mix with
+its reset values. The request stays up until E1, one ``pclk`` period or
+more, which is at least 5.3 core periods at 943 ps and 5.75 at 869 ps, so
+the core sees it and performs it in full at both periods. The APB side, in
+reset, ignores the acknowledge. A previous read repeated this way has no
+effect. A previous write is done again:
+
+- HIT_COUNT or MISS_COUNT is loaded again with the value written then.
+- CONTROL is written again. After a core reset this sets CACHE_DISABLE
+  again.
+- RECORD_BASE is written again, with its barrier and a full invalidate.
+  After a core reset this sets BASE_VALID with a base from before the reset,
+  and rays are fetched from the old table.
+- INVALIDATE invalidates the cache again.
+
+A mixed word can write any register with any value. The window is the
+capture window of one ``pclk`` edge (the setup and hold of the two sampling
+points and the difference of their delays from the launch term), and it
+does not depend on the core period. The case cannot arise while the master's
+APB outputs meet their input delay at every ``pclk`` edge, including the one
+at which ``presetn`` falls. The constraints assume that, but the integration
+notes do not require it, and the testbench's APB master clears select and
+enable as ``presetn`` falls. The case is open at both periods.
+
+A zero-delay simulation cannot split the two samples. The smallest case
+that shows the hazard is a timed simulation of the routed netlist that
+writes MISS_COUNT, lets rays miss, starts a read of STATUS and, in its
+access phase, drops ``apb_psel``, ``apb_penable`` and ``presetn`` together
+at offsets swept across the ``pclk`` edge at which the read would launch.
+After the reset, a read of MISS_COUNT must return the written value plus the
+misses counted since. An RTL case can only show the consequence, by holding
+the gate's enable low at that edge.
+
+Core reset and the answer words
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset forces the acknowledge low. While the request is still up, the
+answer gate opens again at the second core edge of the reset and loads the
+error answer (PSLVERR with data 0). If the APB side had already taken the
+earlier acknowledge into its first synchronizer stage, it completes the
+access two ``pclk`` edges later with the answer words as they then stand.
+When the second core edge of the reset falls less than one core period
+before that completing edge, each bit of ``apb_prdata`` and ``apb_pslverr``
+can come from either answer, and the flops that take them can go
+metastable. A read can then complete without PSLVERR and with part of its
+value cleared, or with PSLVERR and a value other than 0, which the interface
+does not allow. A write is not affected, because its effect is lost with the
+reset either way. The window is up to one core period per access (943 ps,
+869 ps), so the rule fails at both periods. It is open, and a zero-delay
+simulation cannot show it either.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -656,3 +773,176 @@ from the size of the edit: at most 20 cells added (the 15 cells above and
 up to five repair buffers on new nets), none removed, resized or moved, and
 at most 45 nets rerouted (15 new nets, the 20 nets of 1.0 whose pins
 change, and up to ten neighbours that the router may move).
+
+1.15 GHz grade
+--------------
+
+Release 1.2 is a faster grade of the release 1.1 block for a chip clocked at
+1.15 GHz. Its sign-off level is ``solleret_itu_g1150``. Its function is
+that of release 1.1 (the release 1.0 RTL with the change 1 patch), and no
+pipeline stage is added, so the schedule above holds in cycles. It replaces
+the 1.1 macro at the top without other change. The ports, pin positions and
+pin order, the outline of 230.04 by 153.36 um and the macro places are those
+of release 1.1, so its LEF differs from the 1.1 LEF only inside the outline.
+Releases 1.0 and 1.1 remain products at 943 ps. The rest of this document
+holds for all three releases, except where this section gives a figure at
+869 ps.
+
+Targets
+~~~~~~~
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF, with
+30 ps of setup and 8 ps of hold uncertainty, as in release 1.1. ``pclk``
+stays at 5 ns and scan shift at 10 ns on both clocks.
+
+=================================  ======================  ======================
+target                             releases 1.0 and 1.1    release 1.2
+=================================  ======================  ======================
+core clock                         943 ps (1.06 GHz)       869 ps (1.151 GHz)
+ray rate (one ray every 6 cycles)  176.7 M rays/s,         191.8 M rays/s,
+                                   at least 176.5          at least 191.6
+cache-hit latency                  35 cycles (33.0 ns),    35 cycles (30.4 ns),
+                                   at most 38              at most 38
+worst path of every stage          471.5 to 943 ps         434.5 to 869 ps
+fan-out of datapath registers      at most 24              at most 24
+SLVT share                         at most 25% of cells    at most 25% of cells
+static IR drop per rail            at most 3%              at most 3%, and at
+                                                           most the 1.1 drop
+                                                           where possible
+skew at port registers             at most 47.15 ps        at most 43.45 ps
+clock slew at TT                   at most 60 ps           at most 60 ps
+die area                           at most 35,279 um2      at most 35,279 um2
+cells                              at most 104,000         at most 104,000
+=================================  ======================  ======================
+
+The skew limit is 5% of the period. The grade keeps each rail's static drop
+at or under its release 1.1 figure (1.22% on VDD and 1.88% on VSS, run
+``release_1_1``) where the outline and the M8 and M9 straps allow. The
+block's limit stays 3%, but the top's share of the chip's budget was set
+against the 1.1 drops, and the grade draws more current.
+
+Port budgets
+~~~~~~~~~~~~
+
+The delays outside the block stay as in releases 1.0 and 1.1, in ns and not
+as a share of the period, because the top's wires and the neighbouring port
+paths are no faster at the higher clock. A path inside the block has the
+period less the outside delay and the 30 ps setup uncertainty.
+
+===============================  =======  ===========  ===========
+interface                        outside  inside at    inside at
+                                          943 ps       869 ps
+===============================  =======  ===========  ===========
+ray, result                      380 ps   533 ps       459 ps
+L1 request and response          470 ps   443 ps       369 ps
+bus pass-through, each end       520 ps   393 ps       319 ps
+scan, chains 0 to 15 (func)      380 ps   533 ps       459 ps
+scan, chain 16 (func, ``pclk``)  380 ps   4,590 ps     4,590 ps
+APB                              2.5 ns   2,470 ps     2,470 ps
+every port in shift mode         2.5 ns   7,470 ps     7,470 ps
+===============================  =======  ===========  ===========
+
+Rules at 869 ps
+~~~~~~~~~~~~~~~
+
+The interface and the register map state several rules in core cycles, or
+in times that follow from the core period. The table gives each at both
+periods, worked as in section Crossings at a reset (T is the core period,
+E1 the first ``pclk`` edge that clears the APB side's request at an APB
+reset). Rules stated in core cycles keep their cycle counts, and only their
+times shrink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 14 16
+
+   * - rule
+     - what it needs
+     - 943 ps
+     - 869 ps
+     - result
+   * - Schedule and hit latency, reset edges R + 2 to R + 4, bus delay,
+       ``l1_rsp_ready`` spacing, base write barrier, invalidate in one core
+       cycle
+     - counts of core cycles
+     - latency 33.0 ns
+     - latency 30.4 ns
+     - holds, in cycles
+   * - Bound on every path between the clocks and on the ``rst_n`` pin
+     - one core period, which the constraints take from the period
+     - 943 ps
+     - 869 ps
+     - holds
+   * - Held words settled before the core uses them
+     - settled within T, first used after 2T
+     - 943 ps to spare
+     - 869 ps to spare
+     - holds
+   * - Answer words settled before the APB side takes them
+     - settled within T, taken after two ``pclk`` periods
+     - 9.06 ns to spare
+     - 9.13 ns to spare
+     - holds outside a core reset
+   * - Held words after an APB reset drops the request
+     - last used 3T after E1, reloaded 5 ns after E1
+     - 2.17 ns to spare
+     - 2.39 ns to spare
+     - holds
+   * - Core reset notice (31 cycles after edge R + 2) seen by the APB side
+     - notice up for at least 34 core periods, longer than one ``pclk``
+       period
+     - 32.1 ns
+     - 29.5 ns
+     - holds
+   * - An access launched before the APB side sees the notice is answered
+       with an error and no effect
+     - answered by edge R + 34, the last edge of the notice
+     - answered by edge R + 15
+     - answered by edge R + 16
+     - holds for any core period above 345 ps
+   * - End of the notice seen by the APB side (register map, about 9
+       ``pclk`` cycles)
+     - 33T plus 15 ns after edge R + 2
+     - 46.1 ns (9.2 cycles)
+     - 43.7 ns (8.7 cycles)
+     - holds
+   * - A ray accepted at or before the edge that ends a CONTROL write's
+       setup cycle is looked up with the old value in the next cycle
+     - the bit changes at least 5 ns plus 2T after that edge
+     - 5.94 ns to spare
+     - 5.87 ns to spare
+     - holds, and up to the eighth cycle after acceptance at both periods
+   * - A write (CONTROL, INVALIDATE, counters, RECORD_BASE) takes effect
+       before its access completes, and rays accepted after completion see
+       it
+     - ordered by the handshake
+     - no time involved
+     - no time involved
+     - holds
+   * - First access after a core reset
+     - completes normally once the APB side sees the notice end
+     - as above
+     - as above
+     - holds
+   * - First access after an APB reset
+     - the abandoned handshake idle by edge P + 3
+     - idle 19.7 ns after E1
+     - idle 19.3 ns after E1
+     - holds, and the abandoned handshake adds no wait states
+   * - An access cut off by an APB reset takes effect or not, and nothing
+       else
+     - the master's APB outputs meet their input delay at the reset edge
+     - can repeat the previous access
+     - can repeat the previous access
+     - fails, open
+   * - A read that completes during a core reset returns its value, or
+       PSLVERR with 0
+     - the answer words held until the APB side takes them
+     - can return a mix
+     - can return a mix
+     - fails, open
+
+The last two rows fail for reasons that do not depend on the period, and
+section Crossings at a reset gives the conditions and the smallest case that
+would show each. Neither can be tested while the testbench is locked for the
+grade.
