@@ -1,0 +1,109 @@
+include = "signoff/solleret_itu_g1150.limits.toml"
+design = "build/g1150/design.json"
+
+[files]
+synth = "build/eco1/synth/solleret_itu.v"
+def = "build/g1150/final/solleret_itu.def"
+gds = "build/g1150/final/solleret_itu.gds"
+
+# The grade is a drop-in for the 1.1 macro: ports, pins and their order and
+# the outline are those of the 1.1 layout. Inside it the grade changes the
+# threshold of cells and adds hold buffers, so placement and routing are
+# not compared.
+[frozen]
+start = "build/eco1/final/solleret_itu.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.15 GHz grade replaces the 1.1 macro in the same footprint"
+
+# the 1.1 constraints at the grade's core period
+[[mode]]
+name = "func"
+sdc = ["build/eco1/project/constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "869" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco1/project/constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "869" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin clears only its own three-stage synchronizer, whose last stage resets the domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers are held by their pins and take no part in the chains; the chains carry no reset"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge"]
+reason = "core acknowledge into the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_notice"]
+reason = "copy of the core reset into the APB domain, which answers with PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_select", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "address, write flag and write data, held by the APB side while the request is up and read by the core only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "read data and error, held by the core while the acknowledge is up and taken by the APB side only once the acknowledge is seen"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/g1150/solleret_itu.lef"
+built = "build/g1150/handoff/solleret_itu.lef"
+
+[[rebuilt]]
+committed = "views/g1150/solleret_itu_ss.lib"
+built = "build/g1150/handoff/solleret_itu_ss.lib"
+
+[[rebuilt]]
+committed = "views/g1150/solleret_itu_ff.lib"
+built = "build/g1150/handoff/solleret_itu_ff.lib"
+
+[[rebuilt]]
+committed = "views/g1150/solleret_itu_shift_ss.lib"
+built = "build/g1150/handoff/solleret_itu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/g1150/solleret_itu_shift_ff.lib"
+built = "build/g1150/handoff/solleret_itu_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/g1150/stage_delays.txt"
+built = "build/g1150/handoff/stage_delays.txt"
+
+[[rebuilt]]
+committed = "views/g1150/fanout.txt"
+built = "build/g1150/handoff/fanout.txt"
