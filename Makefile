@@ -13,12 +13,12 @@ include $(sort $(wildcard mk/*.mk))
 test: model-selftest unit bench
 
 # every level from a clean checkout to GDS: the 1.0 layout, the ECO of
-# change 1 on it, the hand-off views of both, then the sign-off command on
-# both configurations side by side and the project's own checks on both
-# layouts
+# change 1 on it (1.1), the 1.15 GHz grade on that (1.2), the hand-off views
+# of all three, then the sign-off command on the three configurations side
+# by side and the project's own checks on the three layouts
 # The hand-off views are built first and whatever their state, since they go
-# on from the best routed design. The last lines are the two verdicts, and
-# the exit status is zero only if both are SIGNOFF PASS and every project
+# on from the best routed design. The last lines are the three verdicts, and
+# the exit status is zero only if all are SIGNOFF PASS and every project
 # check and view check passes. SIGNOFF_FLAGS=--record writes the runs'
 # figures to runs/signoff.csv, as a release does.
 FINAL = $(BUILD)/flow/final/solleret_itu
@@ -28,21 +28,23 @@ ECO1_FINAL_FILES = $(BUILD)/eco1/final/solleret_itu
 ECO1_CHECKS = CHECKS_BUILD=$(BUILD)/eco1/checks CHECK_DEF=$(ECO1_FINAL_FILES).def CHECK_NETLIST=$(ECO1_FINAL_FILES).v \
   CHECK_SPEF=$(ECO1_FINAL_FILES)_ss.spef SCAN_NETLIST=$(ECO1_FINAL_FILES).v SCAN_CHAINS=$(BUILD)/eco1/final/scan_chains.txt \
   CHECK_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco1/design.json"))["files"]))')"
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = solleret_itu solleret_itu_eco1
+SIGNOFF_LEVELS = solleret_itu solleret_itu_eco1 solleret_itu_g1150
 
 .PHONY: signoff
-signoff: final eco1
+signoff: final eco1 g1150
 	@mkdir -p $(BUILD)/signoff
 	@handoff=pass; $(MAKE) --no-print-directory handoff || handoff=FAIL; \
 	$(MAKE) --no-print-directory eco1-handoff || handoff=FAIL; \
+	$(MAKE) --no-print-directory g1150-handoff || handoff=FAIL; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff/$$level.log 2>&1 & \
 	done; \
 	checks=pass; $(MAKE) --no-print-directory checks $(FINAL_CHECKS) || checks=FAIL; \
 	$(MAKE) --no-print-directory checks $(ECO1_CHECKS) || checks=FAIL; \
+	$(MAKE) --no-print-directory g1150-checks || checks=FAIL; \
 	wait; \
 	echo "hand-off views: $$handoff"; \
 	echo "project checks: $$checks"; \
