@@ -98,3 +98,13 @@ g1150-views: g1150-handoff
 	@mkdir -p views/g1150
 	cp $(addprefix $(G1150_HANDOFF)/$(FLOW_TOP),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) \
 	  $(G1150_HANDOFF)/stage_delays.txt $(G1150_HANDOFF)/fanout.txt views/g1150/
+
+# how much of each rail's drop the straps above M7 carry (outside sign-off)
+.PHONY: g1150-ir-probe
+g1150-ir-probe: $(G1150_LAYOUT)/reports/3_finish_views.txt
+	@mkdir -p $(G1150_BUILD)/ir_probe
+	@CORE_PERIOD_PS=$(G1150_PERIOD) PROBE_DB=$(G1150_LAYOUT)/3_finish.odb PROBE_SDC=$(G1150_CONSTRAINTS)/func.sdc \
+	  PROBE_SPEF=$(G1150_VIEWS)_ss.spef PROBE_OUT=$(G1150_BUILD)/ir_probe/drop.txt \
+	  $(LAYPNR) -threads 2 -exit grade/ir_probe.tcl > $(G1150_BUILD)/ir_probe/probe.log 2>&1 \
+	  || { tail -20 $(G1150_BUILD)/ir_probe/probe.log; exit 1; }
+	@cat $(G1150_BUILD)/ir_probe/drop.txt
