@@ -108,3 +108,10 @@ g1150-ir-probe: $(G1150_LAYOUT)/reports/3_finish_views.txt
 	  $(LAYPNR) -threads 2 -exit grade/ir_probe.tcl > $(G1150_BUILD)/ir_probe/probe.log 2>&1 \
 	  || { tail -20 $(G1150_BUILD)/ir_probe/probe.log; exit 1; }
 	@cat $(G1150_BUILD)/ir_probe/drop.txt
+
+# worst setup path of each port interface, for the grade's run record
+.PHONY: g1150-port-paths
+g1150-port-paths: $(G1150_LAYOUT)/reports/3_finish_views.txt
+	@$(G1150_ENV) PORT_SPEF=$(G1150_VIEWS)_ss.spef $(LAYPNR) -exit grade/port_paths.tcl > $(G1150_LAYOUT)/logs/port_paths.log 2>&1 \
+	  || { tail -20 $(G1150_LAYOUT)/logs/port_paths.log; exit 1; }
+	@cat $(G1150_LAYOUT)/reports/port_paths.txt
