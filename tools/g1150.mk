@@ -13,7 +13,11 @@ G1150_VIEWS = $(G1150_FINAL)/$(FLOW_TOP)
 
 .PHONY: g1150 g1150-swap g1150-hold g1150-finish g1150-timing g1150-handoff g1150-views
 
-# The 1.1 database is read by content and made by make eco1.
+# The 1.1 database is read by content and made by make eco1, whose timing
+# views write its SPEF, and the patched copy holds the constraints.
+$(G1150_START_SPEF): $(ECO1_LAYOUT)/reports/7_finish_views.txt ;
+$(G1150_CONSTRAINTS)/func.sdc: $(ECO1_BUILD)/design.json ;
+
 $(G1150_LAYOUT)/keys/start.key: flow-force
 	@for file in $(G1150_START) $(G1150_START_SPEF); do \
 	  test -f $$file || { echo "g1150: no $$file, make eco1 builds the 1.1 layout"; exit 1; }; \
