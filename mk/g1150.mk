@@ -32,3 +32,11 @@ g1150-early: $(FLOW_BUILD)/7_scan_stitch.odb $(G1150_BUILD)/design.json
 	$(SIGNOFF) run signoff/solleret_itu_g1150.toml --early $(FLOW_PLACED) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early_g1150
 
 flow-ci: g1150-early
+
+# where the grade's SLVT cells (red) and new cells (blue) stand, for the README
+.PHONY: g1150-threshold-picture
+g1150-threshold-picture: $(G1150_FINAL_FILES).def
+	@mkdir -p $(G1150_BUILD)/pictures
+	$(PYTHON) grade/threshold_map.py $< $(G1150_BUILD)/pictures/threshold.ppm --added $(G1150_BUILD)/layout/reports/changes.txt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+	convert $(G1150_BUILD)/pictures/threshold.ppm -resize 800x550 -colors 64 PNG8:doc/images/threshold_1_2.png
