@@ -28,11 +28,15 @@ CHECK_NETLIST   ``build/flow/8_detail.v``               threshold mix, fan-out
 CHECK_SPEF      none, wires estimated from placement    stage delays
 SCAN_NETLIST    ``build/flow/7_scan_stitch.v``          scan shift
 SCAN_CHAINS     ``build/flow/reports/scan_chains.txt``  scan shift
+CHECK_PERIOD    943                                     stage delays
 ==============  ======================================  ================================
 
 For the routed design, CHECK_DEF, CHECK_NETLIST and SCAN_NETLIST name its
 DEF and netlist, and CHECK_SPEF its parasitics at SS. The stage delays are
-then timed with propagated clocks.
+then timed with propagated clocks. CHECK_PERIOD is the core period in ps:
+the constraints are read with it as CORE_PERIOD_PS, and the stages are
+judged against it. ``make g1150-checks`` runs every check on the 1.15 GHz
+grade's layout with 869.
 
 Checks
 ------
@@ -46,8 +50,8 @@ check-utilization    cells, taps and macros      report against the 54% starting
 check-threshold-mix  share of SLVT cells among   25% at most                             a netlist with every AND, OR, AO
                      the logic cells                                                     and OA cell made SLVT (45.4%)
 check-stage-delays   worst register-to-register  between 471.5 ps and 943 ps             a DEF with the dot product's fourth
-                     path into each stage of     for every stage                         stage moved to the die's corner
-                     the hit pipeline
+                     path into each stage of     for every stage (434.5 to 869 ps for    stage moved to the die's corner
+                     the hit pipeline            the grade)
 check-fanout         sinks on the output net of  24 at most                              a netlist with 30 more loads on
                      every register                                                      one flop
 check-scan-shift     a pattern shifted through   every bit arrives, inverted once per    a netlist whose first scan input
@@ -74,9 +78,10 @@ Stage delays
 ------------
 
 The timer is OpenROAD's, on the DEF with the functional constraints at SS.
-The delay of a stage is 943 ps less the worst setup slack of the paths that
-start at a ``clk`` register or memory and end at a data input of the stage's
-registers, a memory input or a clock gate's enable. It therefore includes the
+The delay of a stage is the period (943 ps, or 869 ps for the grade) less
+the worst setup slack of the paths that start at a ``clk`` register or
+memory and end at a data input of the stage's registers, a memory input or
+a clock gate's enable. It therefore includes the
 setup time, the uncertainty and the derates. Paths from ports and from
 ``pclk`` registers are not counted. A stage passes when its delay lies
 between half the period and the period.

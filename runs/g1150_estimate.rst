@@ -19,9 +19,9 @@ failing endpoints count every clk to clk register endpoint of the group, in
 ps at SS. The fill, request and retry group reads 893.2 ps and the APB
 counters 877.9 ps, so both miss too, though neither is a hit-pipeline stage.
 
-==========================  =========  =========  =======  =========  =======
-group                           delay  endpoints      WNS        TNS  failing
-==========================  =========  =========  =======  =========  =======
+==========================  ==========  =========  =======  =========  =======
+group                            delay  endpoints      WNS        TNS  failing
+==========================  ==========  =========  =======  =========  =======
 valid and start bits        not judged         52   +299.5        0.0        0
 operand hold                not judged        964   +363.5        0.0        0
 store                       not judged       2293   +308.7        0.0        0
@@ -31,36 +31,36 @@ fill, request and retry     not judged         70    -24.2     -354.3       31
 APB registers               not judged        146     -8.9      -11.5        2
 bus pass-through            not judged        288   +515.4        0.0        0
 reset synchronizers         not judged          2   +692.1        0.0        0
-lookup                          935.6       2843    -66.6    -6382.9      179
-issue read                      661.9       1100   +207.1        0.0        0
-dot product 1                   824.1        213    +44.9        0.0        0
-dot product 2                   915.7        310    -46.7    -2154.5      112
-dot product 3                   881.5        264    -12.5      -37.3        7
-dot product 4                   805.0        615    +64.0        0.0        0
-dot product 5                   869.4        337     -0.4       -0.4        1
-dot product 6                   899.3        347    -30.3     -155.3        8
-dot product 7                   886.1         33    -17.1     -171.2       28
-reciprocal 1                    684.9         93   +184.1        0.0        0
-reciprocal 2                    920.4         99    -51.4    -1052.7       43
-reciprocal 3                    901.9        105    -32.9     -309.7       23
-reciprocal 4                    868.4        111     +0.6        0.0        0
-reciprocal 5                    911.8        117    -42.8     -427.6       36
-reciprocal 6                    877.7        123     -8.7      -18.4        7
-reciprocal 7                    889.3        129    -20.3      -41.8        9
-reciprocal 8                    879.7        135    -10.7      -18.8        2
-reciprocal 9                    877.5         33     -8.5      -16.3        4
-offset 1                        901.8        175    -32.8     -901.6       50
-offset 2                        856.2        103    +12.8        0.0        0
-offset 3                        766.4        129   +102.6        0.0        0
-plane 1                         902.8        328    -33.8     -436.9       29
-plane 2                         905.7        336    -36.7     -384.4       21
-plane 3                         895.0        224    -26.0     -563.9       79
-plane 4                         889.1        184    -20.1      -20.1        1
-plane 5                         873.4        140     -4.4       -4.4        1
-box test 1                      890.8        266    -21.8     -837.3       70
-box test 2                      887.0        287    -18.0      -67.0        6
-output register                 778.2        720    +90.8        0.0        0
-==========================  =========  =========  =======  =========  =======
+lookup                           935.6       2843    -66.6    -6382.9      179
+issue read                       661.9       1100   +207.1        0.0        0
+dot product 1                    824.1        213    +44.9        0.0        0
+dot product 2                    915.7        310    -46.7    -2154.5      112
+dot product 3                    881.5        264    -12.5      -37.3        7
+dot product 4                    805.0        615    +64.0        0.0        0
+dot product 5                    869.4        337     -0.4       -0.4        1
+dot product 6                    899.3        347    -30.3     -155.3        8
+dot product 7                    886.1         33    -17.1     -171.2       28
+reciprocal 1                     684.9         93   +184.1        0.0        0
+reciprocal 2                     920.4         99    -51.4    -1052.7       43
+reciprocal 3                     901.9        105    -32.9     -309.7       23
+reciprocal 4                     868.4        111     +0.6        0.0        0
+reciprocal 5                     911.8        117    -42.8     -427.6       36
+reciprocal 6                     877.7        123     -8.7      -18.4        7
+reciprocal 7                     889.3        129    -20.3      -41.8        9
+reciprocal 8                     879.7        135    -10.7      -18.8        2
+reciprocal 9                     877.5         33     -8.5      -16.3        4
+offset 1                         901.8        175    -32.8     -901.6       50
+offset 2                         856.2        103    +12.8        0.0        0
+offset 3                         766.4        129   +102.6        0.0        0
+plane 1                          902.8        328    -33.8     -436.9       29
+plane 2                          905.7        336    -36.7     -384.4       21
+plane 3                          895.0        224    -26.0     -563.9       79
+plane 4                          889.1        184    -20.1      -20.1        1
+plane 5                          873.4        140     -4.4       -4.4        1
+box test 1                       890.8        266    -21.8     -837.3       70
+box test 2                       887.0        287    -18.0      -67.0        6
+output register                  778.2        720    +90.8        0.0        0
+==========================  ==========  =========  =======  =========  =======
 
 21 of the 29 stages and two other groups miss, 749 register endpoints in
 all, with -14.4 ns of TNS. The lookup needs 66.6 ps, the reciprocal's second
