@@ -21,23 +21,22 @@ wires, because an LVT and an SLVT cell of one size differ only in their
 implant layers, so the same SPEF serves every round. The layout tool's
 timing at SS:
 
-=====  ==========  =============  =======  ======  ===========  =========
-round  ends below  cells on their swapped  SLVT    worst setup  TNS
-       10 ps       paths                   share
-=====  ==========  =============  =======  ======  ===========  =========
-start                                      3.2%    -67.4 ps     -15.3 ns
-1      1,052       5,557          4,555    8.7%    -29.4 ps     -791 ps
-2      243         2,174          939      9.9%    -22.6 ps     -82.6 ps
-3      68          860            342      10.3%   -16.7 ps     -25.4 ps
-4      24          386            149      10.5%   -10.3 ps     -10.3 ps
-5      7           139            71       10.5%   -1.4 ps      -1.4 ps
-6 - 11 5 to 1      103 to 17      89       10.6%   +10.3 ps     0
-=====  ==========  =============  =======  ======  ===========  =========
+=======  ================  ====================  =======  ==========  ===========  ========
+round    ends below 10 ps  cells on their paths  swapped  SLVT share  worst setup  TNS
+=======  ================  ====================  =======  ==========  ===========  ========
+start                                                     3.2%        -67.4 ps     -15.3 ns
+1        1,052             5,557                 4,555    8.7%        -29.4 ps     -791 ps
+2        243               2,174                 939      9.9%        -22.6 ps     -82.6 ps
+3        68                860                   342      10.3%       -16.7 ps     -25.4 ps
+4        24                386                   149      10.5%       -10.3 ps     -10.3 ps
+5        7                 139                   71       10.5%       -1.4 ps      -1.4 ps
+6 to 11  5 to 1            103 to 17             89       10.6%       +10.3 ps     0
+=======  ================  ====================  =======  ==========  ===========  ========
 
 6,145 cells were swapped in eleven rounds. In the final layout 8,806 of
-82,836 logic cells are SLVT (10.6%, cap 25%, ``make g1150-checks``). The last rounds each fix one
-reciprocal or plane path a few ps at a time, because its cells are shared
-with paths that already meet the margin.
+82,836 logic cells are SLVT (10.6%, cap 25%, ``make g1150-checks``). The
+last rounds each fix one reciprocal or plane path a few ps at a time,
+because its cells are shared with paths that already meet the margin.
 
 Hold
 ----
@@ -74,18 +73,18 @@ Worst setup path of each interface at SS with the fixed outside delays
 (``make g1150-port-paths``). The budget is 869 ps less the outside delay
 and the 30 ps setup uncertainty; inside is the budget less the slack.
 
-=========  =======  ========  ========  ========================
-interface  outside  budget    slack     inside
-=========  =======  ========  ========  ========================
-ray in     380 ps   459.0 ps  +138.2    320.8 ps (``ray_valid``)
-ray out    380 ps   459.0 ps  +101.9    357.1 ps (``ray_ready``)
-result in  380 ps   459.0 ps  +50.3     408.7 ps (``res_ready``)
-result out 380 ps   459.0 ps  +92.0     367.0 ps (``res_valid``)
-L1 in      470 ps   369.0 ps  +38.9     330.1 ps (``l1_req_ready``)
-L1 out     470 ps   369.0 ps  +20.5     348.5 ps (``l1_rsp_ready``)
-bus in     520 ps   319.0 ps  +96.6     222.4 ps (``bus_in[287]``)
-bus out    520 ps   319.0 ps  +138.2    180.8 ps (``bus_out[142]``)
-=========  =======  ========  ========  ========================
+==========  =======  ========  ======  ===========================
+interface   outside  budget    slack   inside
+==========  =======  ========  ======  ===========================
+ray in      380 ps   459.0 ps  +138.2  320.8 ps (``ray_valid``)
+ray out     380 ps   459.0 ps  +101.9  357.1 ps (``ray_ready``)
+result in   380 ps   459.0 ps  +50.3   408.7 ps (``res_ready``)
+result out  380 ps   459.0 ps  +92.0   367.0 ps (``res_valid``)
+L1 in       470 ps   369.0 ps  +38.9   330.1 ps (``l1_req_ready``)
+L1 out      470 ps   369.0 ps  +20.5   348.5 ps (``l1_rsp_ready``)
+bus in      520 ps   319.0 ps  +96.6   222.4 ps (``bus_in[287]``)
+bus out     520 ps   319.0 ps  +138.2  180.8 ps (``bus_out[142]``)
+==========  =======  ========  ======  ===========================
 
 Static IR drop
 --------------
@@ -111,6 +110,35 @@ and changing them would mean a new route of the block, which the method
 keeps. The drops therefore stay above the 1.1 figures, within the block's
 limit of 3%, and the integration notes give the smaller share left to the
 top grid. This is listed as an open item.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/solleret_itu_g1150.toml -j 8`` on this layout, alone
+but for light scripts, ended after 63 minutes with every check passing but
+``record``, which failed because ``runs/signoff.csv`` had no row for the
+level yet (the release build writes it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL solleret_itu_g1150 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   figures: bench_ray_interval_cycles=6 bench_hit_latency_cycles=35 synth_cells=65485 die_area_um2=35279 core_area_um2=33641 cell_area_um2=12008 wire_length_um=5.9796e+05 power_mw=69.713 period_ns=0.869 setup_slack_ns=0.016773 hold_slack_ns=0.009301 timed_endpoints=71719 exceptions=18 excepted_endpoints=42107 max_delays_ns=15.869 rays_per_us=191.79
+
+==============  ========  ========  ========  ========  ========  ========
+slack (ps)      func SS   func TT   func FF   shift SS  shift TT  shift FF
+==============  ========  ========  ========  ========  ========  ========
+setup           +16.8     +133.4    +187.3    +232.1    +418.1    +524.0
+hold            +19.4     +13.4     +9.3      +19.4     +13.4     +9.3
+==============  ========  ========  ========  ========  ========  ========
+
+The worst setup path runs from ``gen_plane[1].u_plane.stage2_product_zero``
+to ``stage3_magnitude[34]`` (plane stage 3), and the worst hold path at FF
+into a scan input in plane stage 2. Port skew at SS is 41.2 ps (limit
+43.45 ps), as in 1.1, and clock slew 35.6 ps at TT. The static drop is
+1.28% on VDD (at the stash-tag SRAM) and 2.04% on VSS, and the power 69.7
+mW on the workload at TT, whose bench run clocks ``clk`` at 869 ps. The
+frozen check kept ports, pins, pin order and outline (4 of 4), and the goals
+passed: hit latency 35 cycles, 191.79 M rays/s, die 35,279 um2.
 
 Unchecked
 ---------

@@ -45,4 +45,7 @@ gate leaves x8         routed ECO       +22.3     0        +11.4     0         0
 release 1.0            sign-off         +32.2     0        +10.6     0         0      20,063     ``release_1_0``
 ECO of change 1        ECO finish       +6.6      0        +10.5     0         0      20,064     ``eco1``
 release 1.1            sign-off         +15.5     0        +10.6     0         0      20,064     ``release_1_1``
+1.1 at 869 ps          routed 1.1       -66.6     -14,369  n/a       n/a       n/a    20,064     ``g1150_estimate``
+grade swap and hold    grade finish     +10.3     0        +10.0     0         0      20,068     ``g1150``
+grade, whole run       sign-off         +16.8     0        +9.3      0         0      20,068     ``g1150``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
