@@ -281,7 +281,8 @@ this document.
        with only the listed exceptions. Equivalence of the ECO netlist with
        the patched RTL. The lookup stage in the stage-delay report of the
        ECO layout.
-     - planned
+     - passes: frozen 7 of 7, equivalence, lookup stage 935.6 ps of 943
+       (run ``release_1_1``)
    * - 16
      - Release 1.0 has no spare cells, so the ECO places new cells and fills
        again, and release 1.1 changes the base layers, which the plan had
@@ -291,7 +292,8 @@ this document.
        keeps the signed-off placement, clock tree and routing.
      - The change's [frozen] table and the ECO run record (``eco1``) state
        which layers changed.
-     - planned
+     - done: the run record ``eco1`` gives the base layers and 37 nets on
+       M1 to M7 as changed, and frozen passes (run ``release_1_1``)
    * - 17
      - Keeping the row "pending, tag T: attach" while the bit is set lets a
        ray read beats requested before its lookup. With the bit set, ray A
@@ -369,7 +371,9 @@ limits were fixed as below. The grade's three findings take rows 19 to 21.
      - The grade's sign-off ``sdc`` and ``slack`` checks with the locked
        port delays. The port paths of each interface in the run record
        ``g1150``.
-     - planned
+     - passes: ``sdc`` 21 of 21 and ``slack`` 42 of 42 (runs ``g1150``
+       and ``release_1_2``); the least port slack is +20.5 ps on the L1
+       outputs
    * - 20
      - The chip's IR-drop budget no longer adds up. The integration notes
        split 3% per rail at 64.7 mW, the block taking 1.22% on VDD and
@@ -386,7 +390,11 @@ limits were fixed as below. The grade's three findings take rows 19 to 21.
      - The grade's sign-off ``ir`` and ``power`` checks, each rail compared
        with release 1.1 in the run record ``g1150``. The grade's column in
        the integration notes.
-     - planned
+     - open: ``ir`` and ``power`` pass at 1.28% VDD, 2.04% VSS and
+       69.7 mW, above the 1.1 drops. The straps on M8 and M9 carry under
+       0.3% of either rail's worst drop, so they cannot give the 1.1 shares
+       back (run ``g1150``). The integration notes give the top's smaller
+       share, and the item stands in ``tb/pending``.
    * - 21
      - The draft's catch-all port entry for functional mode, as a share of
        the period, also scales the ``pclk`` scan chain. ``scan_in[16]`` and
@@ -395,7 +403,8 @@ limits were fixed as below. The grade's three findings take rows 19 to 21.
      - low
      - Every port entry is given in ns, as in the block's limits.
      - The grade's sign-off ``sdc`` check.
-     - planned
+     - passes: ``sdc`` 21 of 21 with ``scan_in[16]`` and ``scan_out[16]``
+       at 380 ps against ``pclk`` (runs ``g1150`` and ``release_1_2``)
 
 The review also worked through these cases without finding a fault: the
 rate goal (191.8 against 191.6 M rays/s) and the names of its figures, the

@@ -11,12 +11,16 @@ handshakes and the outcome of every case in which requests meet are given in
 the Solleret-ITU interface document, and the registers in the Solleret-ITU
 register map.
 
-Two releases exist (Solleret-ITU releases). Release 1.1 is release 1.0
+Three releases exist (Solleret-ITU releases). Release 1.1 is release 1.0
 with change 1, the CONTROL register and its CACHE_DISABLE bit, made as an
-ECO on the routed 1.0 database. It keeps the outline, the pins and their
-order, the power grid and the place of every 1.0 cell, so everything below
-holds for both releases unless a section says otherwise. The sections Timing
-margins, Scan enable in release 1.1 and Hand-off give what changed.
+ECO on the routed 1.0 database. Release 1.2 is the 1.15 GHz grade of release
+1.1, closed at 869 ps by a threshold swap and hold repair on the routed 1.1
+database. Each keeps the outline, the pins and their order, the power grid,
+the clock tree and the place of every cell of the release before it, so
+everything below holds for all three releases unless a section says
+otherwise. The sections Clocks, Port budgets, Resets, Static IR drop and
+power, Timing margins, Scan enable in release 1.1 and Hand-off give what
+changed, and section Release 1.2 sums it up for the grade.
 
 The figures below are those of release 1.0 (commit ec3f2bc): the sign-off
 figures come from its release run (run ``release_1_0``), and the clock
@@ -141,7 +145,8 @@ Clocks
 clock       period    pin     use
 ==========  ========  ======  ==============================================
 ``clk``     943 ps    north   everything but the APB slave, including the
-                              bus pass-through
+            (869 ps           bus pass-through
+            in 1.2)
 ``pclk``    5 ns      north   APB slave, asynchronous to ``clk``
 ==========  ========  ======  ==============================================
 
@@ -185,8 +190,10 @@ of the tree as the clock tree path of ``clk`` and ``pclk``.
 
 The skew above includes the gated branches of the tree. The port budgets
 depend only on the registers on port paths, which the sign-off command holds
-within 5% of the period (47.2 ps) of the mean arrival. Their skew read 41.2
-ps at SS, 29.5 ps at TT and 22.4 ps at FF in run ``release_1_0``.
+within 5% of the period (47.2 ps, and 43.45 ps in 1.2) of the mean arrival.
+Their skew read 41.2 ps at SS, 29.5 ps at TT and 22.4 ps at FF in run
+``release_1_0``, and the same in 1.2 (run ``release_1_2``), whose tree cells
+keep their threshold.
 
 Clock slew
 ~~~~~~~~~~
@@ -210,14 +217,19 @@ neighbouring registers with the block's mean insertion delay above. After
 setup uncertainty, the block keeps this much of the period for its side of
 each port:
 
-=================================  ==============================
-interface                          inside the block
-=================================  ==============================
-ray, result                        943 - 30 - 380 = 533 ps
-L1 request and response            943 - 30 - 470 = 443 ps
-bus pass-through, each end         943 - 30 - 520 = 393 ps
-APB                                5000 - 30 - 2500 = 2,470 ps
-=================================  ==============================
+=================================  ==============================  ============================
+interface                          inside the block, 1.0 and 1.1   inside the block, 1.2
+=================================  ==============================  ============================
+ray, result                        943 - 30 - 380 = 533 ps         869 - 30 - 380 = 459 ps
+L1 request and response            943 - 30 - 470 = 443 ps         869 - 30 - 470 = 369 ps
+bus pass-through, each end         943 - 30 - 520 = 393 ps         869 - 30 - 520 = 319 ps
+APB                                5000 - 30 - 2500 = 2,470 ps     5000 - 30 - 2500 = 2,470 ps
+=================================  ==============================  ============================
+
+The top's share of each port is the same in all three releases, so the
+grade leaves the top's port paths as they were and takes the whole cut
+from the block's side. The worst block-side path of each interface in 1.2
+is given in run ``g1150``.
 
 Inputs are assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and outputs to
 drive 10 fF. Minimum external delays are 0, so the block meets hold at its
@@ -337,32 +349,45 @@ the block's own drop add, so the limit is shared between the two levels.
 The sign-off command measured the block's drop at TT (0.70 V) with every M9
 strap held at the supply, on the workload's activity:
 
-=====  ====================  ========================================
-rail   block, from its pins  left for the top, down to the M9 pins
-=====  ====================  ========================================
-VDD    1.22% (8.5 mV)        1.78% (12.5 mV)
-VSS    1.88% (13.2 mV)       1.12% (7.8 mV)
-=====  ====================  ========================================
+=======  =====  ====================  ========================================
+release  rail   block, from its pins  left for the top, down to the M9 pins
+=======  =====  ====================  ========================================
+1.0/1.1  VDD    1.22% (8.5 mV)        1.78% (12.5 mV)
+1.0/1.1  VSS    1.88% (13.2 mV)       1.12% (7.8 mV)
+1.2      VDD    1.28% (9.0 mV)        1.72% (12.0 mV)
+1.2      VSS    2.04% (14.3 mV)       0.96% (6.7 mV)
+=======  =====  ====================  ========================================
 
 The top's grid must keep its own drop at the block's M9 straps within these
-shares, at the block's power. The block draws 64.7 mW on the workload at TT,
-with the activity of the ``workload`` bench run (1,500 rays at full rate on
-a warm cache, one ray every six cycles). Both figures are from run
-``release_1_0``, and the millivolts are the percentages of 0.70 V.
+shares, at the block's power. The block draws 64.7 mW in 1.0 and 1.1 and
+69.7 mW in 1.2 on the workload at TT, with the activity of the ``workload``
+bench run (1,500 rays at full rate on a warm cache, one ray every six cycles)
+at each release's clock. The 1.0 and 1.1 figures are from run
+``release_1_0`` and ``release_1_1``, the 1.2 figures from run
+``release_1_2``, and the millivolts are the percentages of 0.70 V.
+
+Release 1.2 keeps the 1.1 grid and draws 7.8% more, so each rail's share left
+to the top is smaller: a top grid closed to the 1.1 share must be tightened
+by 0.06 points (0.4 mV) on VDD and 0.16 points (1.1 mV) on VSS at the
+block's pins. The straps above M7 carry under 0.3% of either rail's worst
+drop in the block (run ``g1150``), so no change on M8 and M9 could give the
+1.1 shares back.
 
 Timing margins
 --------------
 
-=============================================  =========  =========  ===================
-figure                                         1.0        1.1        run
-=============================================  =========  =========  ===================
-worst setup slack, functional, SS              +32.2 ps   +15.5 ps   ``release_1_0``, ``release_1_1``
-worst hold slack, FF                           +10.6 ps   +10.6 ps   ``release_1_0``, ``release_1_1``
-worst hold slack, SS                           +27.7 ps   +27.7 ps   ``release_1_0``, ``release_1_1``
-skew of port registers, SS (47.2 ps allowed)   41.2 ps    41.2 ps    ``release_1_0``, ``release_1_1``
-worst setup slack, SS (layout tool)            +22.3 ps   +6.6 ps    ``signoff_frozen``, ``eco1``
-worst hold slack, FF (layout tool)             +11.4 ps   +10.5 ps   ``signoff_frozen``, ``eco1``
-=============================================  =========  =========  ===================
+=============================================  =========  =========  =========  =============================================
+figure                                         1.0        1.1        1.2        run
+=============================================  =========  =========  =========  =============================================
+core period                                    943 ps     943 ps     869 ps
+worst setup slack, functional, SS              +32.2 ps   +15.5 ps   +16.8 ps   ``release_1_0``, ``release_1_1``, ``release_1_2``
+worst hold slack, FF                           +10.6 ps   +10.6 ps   +9.3 ps    ``release_1_0``, ``release_1_1``, ``release_1_2``
+worst hold slack, SS                           +27.7 ps   +27.7 ps   +19.4 ps   ``release_1_0``, ``release_1_1``, ``release_1_2``
+skew of port registers, SS                     41.2 ps    41.2 ps    41.2 ps    ``release_1_0``, ``release_1_1``, ``release_1_2``
+skew allowed (5% of the period)                47.15 ps   47.15 ps   43.45 ps
+worst setup slack, SS (layout tool)            +22.3 ps   +6.6 ps    +10.3 ps   ``signoff_frozen``, ``eco1``, ``g1150``
+worst hold slack, FF (layout tool)             +11.4 ps   +10.5 ps   +10.0 ps   ``signoff_frozen``, ``eco1``, ``g1150``
+=============================================  =========  =========  =========  =============================================
 
 The sign-off figures are those of the sign-off command, with extracted wires
 and 5% OCV, from the release build of each release. The last two rows are
@@ -370,14 +395,18 @@ the layout tool's own timing of each layout after its last repair. In 1.1
 the lookup stage carries the cache-disable terms, which take 16.7 ps of the
 functional setup margin at SS. Shift-mode setup at SS is 3.6 ps less than in
 1.0 (+293.8 ps), and hold, skew and clock slew are the same in both
-releases.
+releases. In 1.2 the swapped cells give up 8.3 ps of hold at SS and 1.3 ps
+at FF against 1.1, after the hold repair of the grade; setup in shift mode
+at SS is +232.1 ps, and skew and clock slew (35.6 ps at TT) are unchanged.
 
 Timing at the top will not see these margins in full:
 
 - In flat timing of the chip, hold on paths inside a hardened ASAP7 block
   has been seen 4 to 6 ps worse than in the block alone. The routed block
   repairs hold below a 10 ps margin, so flat timing of the chip should read
-  at least about +4 ps of hold inside the block at FF.
+  at least about +4 ps of hold inside the block at FF. In 1.2 the sign-off
+  command reads +9.3 ps at FF, so flat timing should read at least about
+  +3 ps there.
 - The timing views are written from constraints without the driving cell of
   the inputs. A view written with it counts the clock pin's driving cell
   (about 25 ps) into every arc, and a top timed on such a view reads hold at
@@ -410,7 +439,7 @@ Scan
 =========  ===========  ==================================================
 mode       ``scan_en``  clocks
 =========  ===========  ==================================================
-func       0            ``clk`` at 943 ps, ``pclk`` at 5 ns
+func       0            ``clk`` at 943 ps (869 ps in 1.2), ``pclk`` at 5 ns
 shift      1            both at 10 ns (100 MHz), scan ports and, from 1.1,
                         ``scan_en`` at 2.5 ns
 =========  ===========  ==================================================
@@ -491,7 +520,8 @@ file                             contents
 ``solleret_itu.sdc``             functional constraints as the views saw them
 ``solleret_itu_shift.sdc``       shift constraints as the views saw them
 ``stage_delays.txt``             worst path of every pipeline stage at SS,
-                                 each between 471.5 and 943 ps
+                                 each between 471.5 and 943 ps (434.5 and
+                                 869 ps in 1.2)
 ``fanout.txt``                   sinks of each datapath register, at most 24
 ===============================  ==============================================
 
@@ -502,18 +532,24 @@ was closed with (``BUFx2_ASAP7_75t_L``) is not in them.
 
 The views of each release are committed in a folder of their own:
 
-=========  ===============  ==========================================
-release    folder           ``scan_en`` in the shift views
-=========  ===============  ==========================================
-1.0        ``views/``       no arc, held at 1 by case analysis
-1.1        ``views/eco1/``  setup and hold against ``clk`` and ``pclk``
-=========  ===============  ==========================================
+=========  ================  ==========================================
+release    folder            ``scan_en`` in the shift views
+=========  ================  ==========================================
+1.0        ``views/``        no arc, held at 1 by case analysis
+1.1        ``views/eco1/``   setup and hold against ``clk`` and ``pclk``
+1.2        ``views/g1150/``  setup and hold against ``clk`` and ``pclk``
+=========  ================  ==========================================
 
 ``make handoff`` and ``make views`` build the 1.0 views from the routed 1.0
 database. ``make eco1-handoff`` builds the 1.1 views into
 ``build/eco1/handoff`` from the ECO's routed database with the same script,
-and ``make eco1-views`` copies them into ``views/eco1/``. Each release's
-sign-off configuration compares its own folder with the views just built.
+and ``make eco1-views`` copies them into ``views/eco1/``. ``make
+g1150-handoff`` and ``make g1150-views`` do the same for 1.2 from the
+grade's routed database, with the constraints at 869 ps, into
+``build/g1150/handoff`` and ``views/g1150/``, and hold the views to the 1.1
+rules. The 1.2 LEF equals the 1.1 LEF but for its header line. Each
+release's sign-off configuration compares its own folder with the views
+just built.
 
 ``make check-views`` compares the views with each other. The LEF pins must
 equal the netlist ports with the same directions, the signal pins must lie
@@ -544,7 +580,8 @@ and the model writer drops every path exception written with ``-to`` or
      - in the views
      - what the top does
    * - ``clk`` to ``pclk`` and back: ``set_max_delay -ignore_clock_latency``
-       943 ps and ``set_false_path -hold``
+       of one core period (943 ps, 869 ps in 1.2) and ``set_false_path
+       -hold``
      - left out
      - Nothing when timing on the views, because no arc passes a crossing. In
        flat timing the top applies the same two lines between the clocks that
@@ -552,7 +589,8 @@ and the model writer drops every path exception written with ``-to`` or
        declares no ``set_clock_groups`` between them, which would remove the
        bound.
    * - ``rst_n`` and ``presetn``: one period of the pin's own clock with
-       ``-ignore_clock_latency``, and no hold check
+       ``-ignore_clock_latency`` (869 ps on ``rst_n`` in 1.2), and no hold
+       check
      - a setup arc against ``clk`` or ``pclk`` in place of the bound
      - The top treats both pins as asynchronous inputs and bounds the path
        from its reset source to each pin in the same way. Where the source is
@@ -615,3 +653,44 @@ largest fan-out                        23 sinks, pass
 view check                             pass, and fails on all nine bad
                                        copies
 =====================================  =================================
+
+The 1.2 views in ``views/g1150/``, built by ``make g1150-views`` from the
+routed layout of the grade, give:
+
+=====================================  =================================
+item                                   value
+=====================================  =================================
+``clk`` to output, worst, SS           542.0 ps (``ray_ready``)
+``clk`` to output, worst, FF           313.5 ps (``ray_ready``)
+``pclk`` to output, worst, SS          240.6 ps (``apb_pready``)
+``pclk`` to output, worst, FF          127.9 ps (``apb_pready``)
+stage delays                           pass, 29 stages from 657.1 to
+                                       858.3 ps, within 434.5 to 869 ps
+largest fan-out                        23 sinks, pass
+view check                             pass
+=====================================  =================================
+
+Release 1.2
+-----------
+
+Release 1.2 replaces the 1.1 macro without any change at the top but the
+clock. Its outline, pins and pin order, LEF, grid, clock tree and macro
+places are those of 1.1, and so are its function, registers and latency in
+cycles. For the integrator it differs in these points:
+
+- ``clk`` runs at 869 ps (1.151 GHz), and the crossing and ``rst_n`` bounds
+  of one core period become 869 ps. The port delays that the top may use
+  are unchanged in ns, so the block's side of each port is 74 ps shorter.
+- The block draws 69.7 mW on the workload at TT (64.7 mW in 1.1), and its
+  static drop is 1.28% on VDD and 2.04% on VSS, which leaves the top
+  1.72% and 0.96% (section Static IR drop and power).
+- 10.6% of its cells are SLVT (3.2% in 1.1), which raises its leakage, most
+  of all at SS.
+- Hold inside the block at FF is +9.3 ps, against +10.6 ps in 1.1.
+- The 1.2 timing views are in ``views/g1150/``.
+
+The APB master must keep ``apb_psel`` and ``apb_penable`` within their input
+delay at every ``pclk`` edge, the edge at which ``presetn`` falls included,
+in every release. A master that clears them asynchronously with
+``presetn`` can make the block repeat its previous access (Solleret-ITU
+specification, Crossings at a reset), an open fault of every release.

@@ -31,3 +31,19 @@ solleret_itu_eco1,setup_slack_ns,0.015538
 solleret_itu_eco1,synth_cells,65485
 solleret_itu_eco1,timed_endpoints,71719
 solleret_itu_eco1,wire_length_um,597930
+solleret_itu_g1150,bench_hit_latency_cycles,35
+solleret_itu_g1150,bench_ray_interval_cycles,6
+solleret_itu_g1150,cell_area_um2,12007.9
+solleret_itu_g1150,core_area_um2,33641.3
+solleret_itu_g1150,die_area_um2,35278.9
+solleret_itu_g1150,excepted_endpoints,42107
+solleret_itu_g1150,exceptions,18
+solleret_itu_g1150,hold_slack_ns,0.009301
+solleret_itu_g1150,max_delays_ns,15.869
+solleret_itu_g1150,period_ns,0.869
+solleret_itu_g1150,power_mw,69.7133
+solleret_itu_g1150,rays_per_us,191.791
+solleret_itu_g1150,setup_slack_ns,0.016773
+solleret_itu_g1150,synth_cells,65485
+solleret_itu_g1150,timed_endpoints,71719
+solleret_itu_g1150,wire_length_um,597961
