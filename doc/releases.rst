@@ -24,7 +24,29 @@ version  commit     verdicts                                                    
                     ``--release`` of the same build: SIGNOFF PASS
                     solleret_itu_eco1: 31 passed; not applicable: antenna,
                     levels, faults
+1.2      c93f476    ``make signoff``: SIGNOFF PASS solleret_itu_eco1: 29           ``runs/release_1_2.rst``
+                    passed; not applicable: lock, antenna, levels, faults,
+                    record. No verdict for solleret_itu and
+                    solleret_itu_g1150 (out of memory, then stopped)
+
+                    the grade alone on the same build: SIGNOFF PASS
+                    solleret_itu_g1150: 29 passed; not applicable: lock,
+                    antenna, levels, faults, record
+
+                    ``--release`` of the same build: SIGNOFF PASS
+                    solleret_itu_g1150: 31 passed; not applicable: antenna,
+                    levels, faults
 =======  =========  =============================================================  ======================
+
+Release 1.2 is the 1.15 GHz grade of release 1.1 at 869 ps, made by a
+threshold swap and hold repair on the routed 1.1 database, and its views are
+in ``views/g1150``. Its grade level passed its sign-off run and its release
+run on one clean-clone build, but that build's ``make signoff`` ran three
+levels side by side and the out-of-memory killer stopped the grade's run, so
+no single ``make signoff`` has yet given all three verdicts. ``make
+signoff`` now runs the levels in two waves. Release 1.2 was judged with the
+bench of its commit, which holds the three change 1 cases added after
+release 1.1.
 
 Release 1.1 is release 1.0 with change 1 (cache disable), made as an ECO
 on the routed 1.0 database, and its views are in ``views/eco1``. From 1.1
