@@ -66,3 +66,15 @@ Run again alone on commit e9b186f, whose bench patch differs only in its
 documentation, ``.ci/run`` passed in 1,051 s (17.5 minutes). The 1.0 mutant
 check now ends last. Each sign-off run has six cores and the
 tests and flow three, as before, so no check was dropped or moved.
+
+With the grade
+--------------
+
+From release 1.2 on, the flow part also runs the grade's early sign-off
+(``make g1150-early``: lock, sdc, constrained, exceptions and taps at 869 ps
+on the stitched placement). The grade's RTL and bench are those of change 1,
+whose sign-off RTL checks already run, so no other check was added.
+``.ci/run`` alone on a fresh clone of commit b0de6b4 passed (exit status 0)
+in 984 s (16.4 minutes). The tests and flow part, with the grade's early run
+(``SIGNOFF PARTIAL solleret_itu_g1150: 5 passed``), ended at 878 s, and the
+1.0 mutant check ended last at 980 s.

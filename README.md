@@ -7,16 +7,21 @@ the instance's object space with a fused dot product, and tests it against
 the four child boxes of the root node with directed rounding, so that no box
 is missed. Results leave in arrival order through a 64-slot reorder buffer.
 The block is one flat ASAP7 hard macro, `solleret_itu`, with seven SRAMs,
-closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C in releases 1.0 and 1.1,
+and at 869 ps (1.15 GHz) in release 1.2, its faster grade.
 
-![routed layout](doc/images/routed_1_1.png)
+![routed layout](doc/images/routed_1_2.png)
 
-The picture is the routed layout of release 1.1 (230.04 by 153.36 um, M1
-to M7 shown, `make eco1-picture`): the stash pair at the north-west corner,
+The picture is the routed layout of release 1.2 (230.04 by 153.36 um, M1
+to M7 shown, `make g1150-picture`): the stash pair at the north-west corner,
 the reorder pair at the north-east corner, the record SRAMs on the south
-edge, and the bus band between record 1 and record 2. It differs from
-release 1.0 (`doc/images/routed.png`) by 15 cells near the APB block and
-the cache's lookup logic.
+edge, and the bus band between record 1 and record 2. Its wires are those of
+release 1.1 (`doc/images/routed_1_1.png`) but for 54 hold buffers and their
+nets. Release 1.2 differs from 1.1 mainly in the threshold of 6,145 cells,
+which the map below shows (`make g1150-threshold-picture`: SLVT cells red,
+the 54 new cells blue, LVT cells grey, SRAMs dark).
+
+![threshold map](doc/images/threshold_1_2.png)
 
 ## Releases
 
@@ -24,6 +29,7 @@ the cache's lookup logic.
 |---|---|---|---|
 | 1.0 | ec3f2bc | signed off: `make signoff` and `--release` both SIGNOFF PASS | `runs/release_1_0.rst` |
 | 1.1 | e9efc2b | signed off: `make signoff` SIGNOFF PASS for both levels, `--release` SIGNOFF PASS for the ECO level | `runs/release_1_1.rst`, `runs/eco1.rst` |
+| 1.2 | c93f476 | grade signed off: the grade's run and its `--release` run SIGNOFF PASS on one clean-clone build; `make signoff` of that build lost its 1.0 and grade runs to the out-of-memory killer, so no single `make signoff` has given all three verdicts yet | `runs/release_1_2.rst`, `runs/g1150.rst`, `runs/g1150_estimate.rst` |
 
 Release 1.1 is release 1.0 with change 1, the CONTROL register at APB
 offset 0x014 whose bit 0, CACHE_DISABLE, runs the unit with its instance
@@ -34,45 +40,65 @@ netlist by script (15 new cells, no 1.0 cell moved, resized or removed),
 places, stitches, routes and repairs only the change, and writes the 1.1
 DEF, netlist and GDS. Its sign-off configuration is
 `signoff/solleret_itu_eco1.toml`. The 1.1 shift constraints also time
-`scan_en`, which 1.0 held by case analysis. `doc/releases.rst` lists the
-releases with their verdicts.
+`scan_en`, which 1.0 held by case analysis.
+
+Release 1.2 is the 1.15 GHz grade of release 1.1: the same function, ports,
+outline, pins and pin order, closed at 869 ps. The routed 1.1 database timed
+at 869 ps missed on 21 of the 29 hit-pipeline stages by up to 66.6 ps, all
+on LVT cells (`runs/g1150_estimate.rst`), so `make g1150` swaps the LVT
+cells on every failing path for their SLVT twins, round by round (6,145
+cells, SLVT 3.2% to 10.6%), which moves no cell and no wire, then repairs
+hold at FF on the nets into the ends that the faster cells brought below
+10 ps (54 buffers, only their nets routed) and writes the 1.2 DEF, netlist
+and GDS (scripts in `grade/layout`). The clock tree keeps its cells and
+their threshold. The constraints take the core period from `CORE_PERIOD_PS`,
+and the grade's configuration `signoff/solleret_itu_g1150.toml` times the
+1.1 constraints at 869 ps and keeps the 1.1 footprint by its `[frozen]`
+table. `doc/releases.rst` lists the releases with their verdicts.
 
 ## Targets and results
 
-Releases 1.0 and 1.1 are **signed off**. The 1.1 column comes from one
-build alone (run `release_1_1`): `make signoff SIGNOFF_FLAGS=--record` from
-a clean clone of commit e9efc2b gave `SIGNOFF PASS solleret_itu: 29 passed;
-not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS
-solleret_itu_eco1: 30 passed; not applicable: antenna, levels, faults,
-record`, with the hand-off views and the project's checks passing on both
-layouts, and `signoff run signoff/solleret_itu_eco1.toml --release` on the
-same build gave `SIGNOFF PASS solleret_itu_eco1: 31 passed; not applicable:
-antenna, levels, faults`. The 1.0 column is the release 1.0 build's, and
-the same `make signoff` gave 1.0 the same figures again.
+Releases 1.0 and 1.1 are **signed off**. Release 1.2 is signed off at its
+own level but not yet by one `make signoff` of all three levels. Its column
+comes from one clean clone of commit c93f476 with an empty build folder (run
+`release_1_2`). `make signoff SIGNOFF_FLAGS=--record` there gave `hand-off
+views: pass`, `project checks: pass` and `SIGNOFF PASS solleret_itu_eco1: 29
+passed; not applicable: lock, antenna, levels, faults, record`, but the
+out-of-memory killer stopped the grade's run with three runs side by side,
+and the 1.0 run was then stopped by hand. The grade's level run alone on the
+same build with `--record` gave `SIGNOFF PASS solleret_itu_g1150: 29 passed;
+not applicable: lock, antenna, levels, faults, record`, and `signoff run
+signoff/solleret_itu_g1150.toml --release` on the same build gave
+`SIGNOFF PASS solleret_itu_g1150: 31 passed; not applicable: antenna, levels, faults`. `make signoff` now runs the levels in two waves (commit
+776ce37), and a release build with it is the next step. The 1.0 and 1.1
+columns are those of the 1.1 release build (run `release_1_1`). `lock` was
+not applicable in the runs of `make signoff` and the grade's run, whose
+clone could not see the locked limits, and passed in the release run.
 
-| target | limit | 1.0 | 1.1 | run |
-|---|---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +15.5 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | sign-off `slack` |
-| clock skew at port registers | at most 47.15 ps | 41.2 ps at SS | 41.2 ps at SS | sign-off `clocks` |
-| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | 35.6 ps | sign-off `clocks` |
-| cache-hit latency | at most 38 cycles | 35 cycles | 35 cycles | bench `hit_latency` |
-| ray rate | 176.5 M rays/s | 176.7 M rays/s | 176.7 M rays/s | bench `workload` |
-| stage delays (hit pipeline) | 471.5 to 943 ps | 29 stages, 661.8 to 920.4 ps | 29 stages, lookup 935.6 ps | `make checks` |
-| fan-out of datapath registers | at most 24 sinks | 23 | 23 | `make checks` |
-| SLVT share | at most 25% of cells | 3.2% | 3.2% | `make checks` |
-| die outline | 230.04 x 153.36 um, at most 35,279 um2 | 35,278.9 um2 | 35,278.9 um2, outline frozen | sign-off `goals`, `frozen` |
-| utilization | 54% at the floorplan | 59.6% routed | 59.6% routed | sign-off, `make checks` |
-| ECO: cells added, removed, resized, moved | at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | at most 45 | n/a | 37 | sign-off `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | 7 of 7 | sign-off `frozen` |
-| equivalence | final netlist equal to synthesis and RTL | pass | pass | sign-off `equiv`, `rtl` |
-| static IR drop | 3% per rail | 1.22% (VDD), 1.88% (VSS) | 1.22% (VDD), 1.88% (VSS) | sign-off `ir` |
-| power | reported | 64.7 mW at TT | 64.7 mW at TT | sign-off `power` |
-| routing, DRC, LVS | M1 to M7, no violation | pass | pass | sign-off |
-| timing audit (sdc, constrained, exceptions, clocks) | pass | pass | pass | sign-off |
-| scan | 16 + 1 chains, flushed | 17 chains flush | 17 chains flush, chain 9 at 834 flops | `make checks` |
-| function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 29 of 30 and 19 of 20 mutants | sign-off |
-| hand-off views | committed views equal the built ones | 7 of 7 | 7 of 7, scan_en arcs in the shift views | sign-off `rebuilt`, view checks |
+| target | limit (1.0 and 1.1; 1.2 where it differs) | 1.0 | 1.1 | 1.2 | run |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps; 1.2: 869 ps | 943 ps | 943 ps | 869 ps | constraints |
+| setup and hold, both modes, SS, TT and FF, routed | no negative slack | setup +32.2 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +15.5 ps at SS; hold +10.6 ps at FF, +27.7 ps at SS | setup +16.8 ps at SS; hold +9.3 ps at FF, +19.4 ps at SS | sign-off `slack` |
+| clock skew at port registers | at most 47.15 ps; 1.2: 43.45 ps | 41.2 ps at SS | 41.2 ps at SS | 41.2 ps at SS | sign-off `clocks` |
+| clock slew at register clock pins | at most 60 ps at TT | 35.6 ps | 35.6 ps | 35.6 ps | sign-off `clocks` |
+| cache-hit latency | at most 38 cycles | 35 cycles | 35 cycles | 35 cycles | bench `hit_latency` |
+| ray rate | 176.5 M rays/s; 1.2: 191.6 M rays/s | 176.7 M rays/s | 176.7 M rays/s | 191.8 M rays/s | bench `workload` |
+| stage delays (hit pipeline) | 471.5 to 943 ps; 1.2: 434.5 to 869 ps | 29 stages, 661.8 to 920.4 ps | 29 stages, lookup 935.6 ps | 29 stages, 657.1 to 858.3 ps | `make checks`, `make g1150-checks` |
+| fan-out of datapath registers | at most 24 sinks | 23 | 23 | 23 | `make checks` |
+| SLVT share | at most 25% of cells | 3.2% | 3.2% | 10.6% | `make checks` |
+| die outline | 230.04 x 153.36 um, at most 35,279 um2 | 35,278.9 um2 | 35,278.9 um2, outline frozen | 35,278.9 um2, ports, pins, pin order and outline of 1.1 kept | sign-off `goals`, `frozen` |
+| utilization | 54% at the floorplan | 59.6% routed | 59.6% routed | 59.7% routed | sign-off, `make checks` |
+| ECO: cells added, removed, resized, moved | 1.1: at most 20, 0, 0, 0 | n/a | 15, 0, 0, 0 | 54 hold buffers added, 6,145 swapped to SLVT, none removed, resized or moved | sign-off `frozen`, `goals`; grade changes report |
+| ECO: nets rerouted | 1.1: at most 45 | n/a | 37 | 108 routed for the hold buffers, 1 moved by the router | sign-off `frozen`; grade hold report |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept | unchanged, CONTROL flop listed | n/a | 7 of 7 | ports, pins, pin order, outline: 4 of 4 | sign-off `frozen` |
+| equivalence | final netlist equal to synthesis and RTL | pass | pass | pass | sign-off `equiv`, `rtl` |
+| static IR drop | 3% per rail; 1.2: at or under the 1.1 figure where the straps allow | 1.22% (VDD), 1.88% (VSS) | 1.22% (VDD), 1.88% (VSS) | 1.28% (VDD), 2.04% (VSS), open (see below) | sign-off `ir` |
+| power | reported | 64.7 mW at TT | 64.7 mW at TT | 69.7 mW at TT | sign-off `power` |
+| routing, DRC, LVS | M1 to M7, no violation | pass | pass | pass | sign-off |
+| timing audit (sdc, constrained, exceptions, clocks) | pass | pass | pass | pass | sign-off |
+| scan | 16 + 1 chains, flushed | 17 chains flush | 17 chains flush, chain 9 at 834 flops | 17 chains flush | `make checks` |
+| function | bit-exact against the model | 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | 12 runs with the CACHE_DISABLE cases, 100% coverage, 29 of 30 and 19 of 20 mutants | the 1.1 bench and RTL with the three later change 1 cases: 12 runs, 100% coverage, 29 of 30 and 19 of 20 mutants | sign-off |
+| hand-off views | committed views equal the built ones | 7 of 7 | 7 of 7, scan_en arcs in the shift views | 7 of 7, LEF equal to 1.1's | sign-off `rebuilt`, view checks |
 
 ## What is closed and what is open
 
@@ -93,14 +119,18 @@ sign-off RTL checks of both levels.
 Closed for release 1.1: its sign-off from a clean checkout, both levels and
 the release run, with an empty `signoff/pending` (`runs/release_1_1.rst`).
 
-Open:
+Closed for release 1.2: the locked limits and bench copied in, with the open
+items moved to `tb/pending`; the estimate at 869 ps and the choice of method
+(`runs/g1150_estimate.rst`); the swap and hold stages and their final files
+(`runs/g1150.rst`); the constraints' core period as a variable; the grade's
+configuration with its `[frozen]` footprint table; the 1.2 views in
+`views/g1150`; the specification's grade section with every rule stated in
+core cycles or derived from the period worked again at 869 ps; review rows
+19 to 21; the 1.2 columns of the integration notes; CI runs the grade's
+early sign-off. Closed for the 1.2 release build: the grade's sign-off runs and its release run on one clean clone (`runs/release_1_2.rst`), with the open items of `tb/pending`.
 
-- Three bench cases of change 1 were added after the release (commit
-  0ab613b): the time a CONTROL write takes effect, CONTROL writes cut off by
-  an APB reset, and the bit changed while rays wait. They pass on the
-  patched RTL and each of their checks was seen to fail on a broken copy
-  (`tb/README.rst` in the patched copy, Checks seen to fail), but release
-  1.1 was judged with the bench of its own commit, without them.
+Open (the first four are the rows of `tb/pending`):
+
 - `make eco1-bench-poppy` fails one run, a listed miss: in the four-state
   simulator, apb_reset with seed 1 reports "rays stopped during the APB
   reset" in a CONTROL write cut with the cache disabled. A traced copy of
@@ -108,7 +138,25 @@ Open:
   `presetn` fell, just after the reset, so the check that results leave
   while `presetn` is low is stricter than its rule. The other eleven runs,
   seeds 2 to 5 of that run and Verilator seeds 1 to 7 pass
-  (`tb/README.rst` in the patched copy, Cut CONTROL writes).
+  (`tb/README.rst` in the patched copy, Cut CONTROL writes). The bench is
+  locked during the grade, so its fix waits.
+- A master that clears `apb_psel` and `apb_penable` as `presetn` falls,
+  inside the capture window of the `pclk` edge that would pass an access to
+  the core, can make the core repeat the previous access, in every release
+  and at both periods. This was found by a worked timing argument, not by
+  simulation (specification, Crossings at a reset). The integration notes
+  require the APB inputs to meet their input delay at that edge. An RTL fix
+  and a timed netlist case wait for the bench's lock to lift.
+- A core reset whose second `clk` edge falls less than one core period
+  before the `pclk` edge that completes a read can return a mix of the value
+  and the error answer, in every release. Also found by reasoning, not
+  simulated (specification, Crossings at a reset).
+- The grade keeps the 1.1 grid, and its static drop (1.28% VDD, 2.04% VSS)
+  is above the 1.1 figures that the top's share was set against. The straps
+  on M8 and M9 carry under 0.3% of either rail's worst drop
+  (`make g1150-ir-probe`), so only a new route of M1 to M7 could bring it
+  back. The block passes its 3%, and the integration notes give the top's
+  smaller share.
 - A parked ray retried early at a change of the bit shows at the ports only
   as a changed request count, when the retry falls while the bit is 0 and
   the bit ends at 1 (the ray then attaches to the pending line), or as a
@@ -118,19 +166,19 @@ Open:
   value only when its intake lookup is made in the next cycle. A ray that
   waits in the input registers can see either value (interface, Cache
   disable); the bench checks the old value only with the unit idle.
-- CI takes 18.3 minutes alone, close to its 20-minute aim; the 1.0 mutant
-  check ends last. It had passed 40 minutes with the three new cases until
-  the patched bench made its APB accesses in one process
-  (`runs/ci_time.rst`).
-- The ECO costs the lookup stage 25 ps: its worst path is 935.6 ps against
-  943, and setup at SS is +15.5 ps against +32.2 in 1.0.
-- The sign-off notes of 1.0 stand for both releases: the DRC deck ran on 77
+- Release 1.1 was judged with the bench of its own commit, without the three
+  change 1 cases added after it (CONTROL write timing, CONTROL writes cut
+  off by an APB reset, the bit changed while rays wait). Release 1.2's
+  sign-off runs them.
+- CI takes 984 s (16.4 minutes) alone on commit b0de6b4, near its 20-minute aim; the grade's early sign-off runs in its flow part (`runs/ci_time.rst`).
+- In 1.2 port skew passes with 2.25 ps to spare (41.2 of 43.45 ps), and hold
+  at FF with 9.3 ps, below the 10 ps margin that the hold repair aimed at.
+- The sign-off notes of 1.0 stand for all releases: the DRC deck ran on 77
   of 384 windows, with 47,900 markers in 13 stock-broken rules not judged;
   ASAP7 has no LVS deck; the routed equivalence rests on random cycles for
   some compare points; SRAM figures rest on typical-only views.
-- Two mutants survive the sign-off mutant check in both releases and are
+- Two mutants survive the sign-off mutant check in every release and are
   proved equal to the design by `make mutant-proofs` (outside CI).
-- Port skew passes with 6 ps to spare, and hold at FF with 10.6 ps.
 - DOT_UNITS = 2 is not run by the top-level bench; the size is 26% above the
   planned 52,000 cells; the clock tree's wires keep double spacing only.
 
@@ -138,13 +186,11 @@ Open:
 
 The test command is `make test`: the model self-test, the unit benches and
 the top-level bench. CI (`.ci/run`) runs it together with the sign-off
-command's RTL checks (lock, design, bench, coverage, mutants) of both
-levels, 1.1 on the patched copy, and `make
-flow-ci` (synthesis and layout through the stitched placement, the floorplan
-check with its bad copies, the planted faults of the flow, the early
-sign-off and equivalence). Run alone on a fresh clone of commit a817652, it
-passed in 18.3 minutes, and in 17.5 minutes on commit e9b186f
-(`runs/ci_time.rst`).
+command's RTL checks (lock, design, bench, coverage, mutants) of 1.0 and of
+1.1 on the patched copy, which the grade shares, and `make flow-ci`
+(synthesis and layout through the stitched placement, the floorplan check
+with its bad copies, the planted faults of the flow, the early sign-off of
+1.0 and of the grade, and equivalence). Run alone on a fresh clone of commit b0de6b4, it passed in 984 s (16.4 minutes) (`runs/ci_time.rst`).
 
 | target | what it does |
 |---|---|
@@ -161,11 +207,14 @@ passed in 18.3 minutes, and in 17.5 minutes on commit e9b186f
 | `make clock-figures` | insertion delay, skew and slew of both clocks per corner |
 | `make eco1-project`, `make eco1-bench` | the patched copy of change 1 and its bench |
 | `make eco1`, `make eco1-handoff`, `make eco1-views` | the ECO of change 1 on the routed 1.0 database, and the 1.1 views |
-| `make signoff` | both levels from a clean checkout: the 1.0 flow, the ECO, the hand-off views, the sign-off command on both configurations and the project's checks on both layouts; its last lines are the two verdicts, and it fails unless both are SIGNOFF PASS with every check passing |
+| `make g1150`, `make g1150-handoff`, `make g1150-views`, `make g1150-checks` | the 1.15 GHz grade on the routed 1.1 database (swap, hold repair, final files), its 1.2 views and the project's checks on its layout at 869 ps |
+| `make g1150-early`, `make g1150-port-paths`, `make g1150-ir-probe` | the grade's early sign-off (in CI), its port paths, and the share of each rail's drop on the straps above M7 |
+| `make signoff` | all three levels from a clean checkout: the 1.0 flow, the ECO, the grade, the hand-off views, the sign-off command on the three configurations and the project's checks on the three layouts; its last lines are the three verdicts, and it fails unless all are SIGNOFF PASS with every check passing |
 
 A release is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-with an empty `build/`, then `signoff run signoff/solleret_itu_eco1.toml
---release` once it has ended. The project's own
+with an empty `build/`, then `signoff run` of the new release's
+configuration with `--release` once it has ended
+(`signoff/solleret_itu_g1150.toml` for 1.2). The project's own
 checks are listed in `doc/checks.rst`. The project needs Verilator,
 OpenROAD, KLayout, Python 3 with NumPy, the ASAP7 kit and the OpenROAD
 flow's ASAP7 platform, the `signoff` command, which is the project's
@@ -183,7 +232,9 @@ run. `build/` holds every result and is never committed.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/checks.rst`: the project's own checks.
 - `doc/releases.rst`: the releases, their commits and verdicts.
-- `views/`, `views/eco1/`: the committed hand-off views of 1.0 and 1.1
-  (generated).
+- `views/`, `views/eco1/`, `views/g1150/`: the committed hand-off views of
+  1.0, 1.1 and 1.2 (generated).
 - `eco/`: the patches and ECO scripts of change 1.
+- `grade/`: the layout stages and scripts of the 1.15 GHz grade.
+- `tb/pending`: the open items of every level while the bench is locked.
 - `runs/`: the table of runs and a record of each run that decided something.
