@@ -82,8 +82,9 @@ into each:
 The other 950 cells on those paths are flops and gates that are SLVT
 already, clock-tree cells and clock gates, and the port buffers, which every
 1.1 stage holds. A swap of the 3,840 cells alone takes the SLVT share from
-3.2% to 7.9%, against the cap of 25%, and an SLVT cell is about 16% faster
-than its LVT twin at SS. A swapped cell stands where it stood, because the
+3.2% to 7.9%, against the cap of 25%, and an SLVT cell is about 15% faster
+than its LVT twin at SS (INVx2, middle of its rise table: 37.4 against
+44.0 ps). A swapped cell stands where it stood, because the
 ASAP7 LVT and SLVT cells of a size have the same outline and pins and
 differ only in their threshold implant layers.
 
@@ -94,7 +95,7 @@ The grade is built as a scripted swap-and-size stage on the routed 1.1
 database (method a), for these reasons:
 
 - The largest miss is 66.6 ps on a 935.6 ps path, 7% of it, and the cells
-  of that path and of every other failing path are LVT. A 16% faster cell
+  of that path and of every other failing path are LVT. A 15% faster cell
   covers the miss without sizing, and a swap moves no cell and no wire, so
   placement, clock tree and routing stay those of the signed-off 1.1
   layout.
