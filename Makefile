@@ -72,3 +72,11 @@ signoff: final eco1 g1150
 .PHONY: picture
 picture: $(BUILD)/flow/pictures/routed.png
 	convert $< -resize 800x550 -colors 256 PNG8:doc/images/routed.png
+
+# Content hashes of the final DEF, netlist and GDS of the three levels, the
+# GDS with its write dates read as zero (scripts/layout_hash.py), so that two
+# builds can be seen to have made the same layouts. It reads a build and
+# builds nothing.
+.PHONY: layout-hashes
+layout-hashes:
+	@$(PYTHON) scripts/layout_hash.py $(foreach file,$(FINAL) $(ECO1_FINAL_FILES) $(G1150_FINAL_FILES),$(file).def $(file).v $(file).gds)

@@ -167,6 +167,20 @@ Solleret-ITU interface (Reset) specifies, and ``apb_prdata`` in the
 completing cycle of the read. The run fails on any unknown sample and when no
 request or result is seen.
 
+Layout hashes
+-------------
+
+``make layout-hashes`` prints the SHA-256 of the three levels' final DEF,
+netlist and GDS in a build (``scripts/layout_hash.py``), so that two builds
+can be seen to have made the same layouts. It judges nothing; it fails on a
+missing file and on a GDS stream that does not parse to its end. A GDS
+stream carries the time it was written in its BGNLIB and BGNSTR records,
+and those date fields are read as zero; every other byte is hashed as it
+stands. On the grade's GDS of the 1.2 release build, a copy whose library
+date was a year later hashed the same, a copy with one coordinate of the
+first shape moved by one unit hashed differently, and a copy cut in half
+failed with exit status 1.
+
 What the checks leave open
 --------------------------
 
