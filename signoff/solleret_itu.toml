@@ -1,6 +1,13 @@
 include = "signoff/solleret_itu.limits.toml"
 design = "design.json"
 
+# Twice every tool's time-out. The timing audit of the shift mode at SS took
+# 41 to 50 min in the 1.2 release build's make signoff and passed its 60 min
+# time-out there, but in the --release run after it the same audit was cut
+# off unfinished at 60 min with the whole run about 30% slower, which left
+# the audit checks (sdc, constrained, exceptions, clocks) with no verdict.
+patience = 2
+
 [files]
 synth = "build/flow/synth/solleret_itu.v"
 def = "build/flow/final/solleret_itu.def"
