@@ -24,27 +24,40 @@ version  commit     verdicts                                                    
                     ``--release`` of the same build: SIGNOFF PASS
                     solleret_itu_eco1: 31 passed; not applicable: antenna,
                     levels, faults
-1.2      c93f476    ``make signoff``: SIGNOFF PASS solleret_itu_eco1: 29           ``runs/release_1_2.rst``
-                    passed; not applicable: lock, antenna, levels, faults,
-                    record. No verdict for solleret_itu and
-                    solleret_itu_g1150 (out of memory, then stopped)
+1.2      4d2f6a3    ``make signoff``: SIGNOFF PASS solleret_itu: 29 passed;        ``runs/release_1_2.rst``
+                    not applicable: frozen, antenna, levels, faults, record
 
-                    the grade alone on the same build: SIGNOFF PASS
-                    solleret_itu_g1150: 29 passed; not applicable: lock,
-                    antenna, levels, faults, record
+                    ``make signoff``: SIGNOFF PASS solleret_itu_eco1: 30
+                    passed; not applicable: antenna, levels, faults, record
 
-                    ``--release`` of the same build: SIGNOFF PASS
+                    ``make signoff``: SIGNOFF PASS solleret_itu_g1150: 30
+                    passed; not applicable: antenna, levels, faults, record
+
+                    ``--release`` of the same build: SIGNOFF FAIL
+                    solleret_itu_g1150 (not signed off): 26 passed; failed:
+                    clocks, sdc, constrained, exceptions, record; not
+                    applicable: antenna, levels, faults (timing audit cut
+                    off at its time-out)
+
+                    ``--release`` of the same build with the configuration
+                    of d8184dc (``patience = 2``): SIGNOFF PASS
                     solleret_itu_g1150: 31 passed; not applicable: antenna,
                     levels, faults
 =======  =========  =============================================================  ======================
 
 Release 1.2 is the 1.15 GHz grade of release 1.1 at 869 ps, made by a
 threshold swap and hold repair on the routed 1.1 database, and its views are
-in ``views/g1150``. Its grade level passed its sign-off run and its release
-run on one clean-clone build, but that build's ``make signoff`` ran three
-levels side by side and the out-of-memory killer stopped the grade's run, so
-no single ``make signoff`` has yet given all three verdicts. ``make
-signoff`` now runs the levels in two waves. Release 1.2 was judged with the
+in ``views/g1150``. Its release build is one clean clone of 4d2f6a3 with the
+locked limits beside it, so that ``lock`` passed in every run, and ``make
+signoff`` ran the levels in two waves: 1.0 and 1.1 side by side, then the
+grade alone. The grade's ``--release`` run on that build failed when the
+timing audit of the shift mode was cut off at its 60-minute time-out; the
+configurations of d8184dc double every time-out, and the release run with
+them on the same build is the second ``--release`` line. Release 1.2 is not
+yet one build of one commit with that fix. A first build, of commit c93f476, ran three levels side by side
+and lost the grade's run to the out-of-memory killer; the grade alone and
+its ``--release`` run passed on that build, and this build made the same
+layouts again (``runs/release_1_2.rst``). Release 1.2 was judged with the
 bench of its commit, which holds the three change 1 cases added after
 release 1.1.
 
@@ -62,4 +75,6 @@ Release 1.0 is the block as first signed off. Its ``--release`` run was
 started beside the sign-off run of ``make signoff`` on the same build, not
 after it. The figures of runs/signoff.csv before release 1.1 came from the
 whole run of commit aa5fb25, not from the release build. Since release 1.1
-the file holds the rows of the 1.1 release build for both levels.
+the file holds the rows of the 1.1 release build for 1.0 and 1.1, and since
+release 1.2 those of the grade too; the 1.2 release build wrote the same
+rows for all three levels.

@@ -48,5 +48,6 @@ release 1.1            sign-off         +15.5     0        +10.6     0         0
 1.1 at 869 ps          routed 1.1       -66.6     -14,369  n/a       n/a       n/a    20,064     ``g1150_estimate``
 grade swap and hold    grade finish     +10.3     0        +10.0     0         0      20,068     ``g1150``
 grade, whole run       sign-off         +16.8     0        +9.3      0         0      20,068     ``g1150``
+1.2, first build       sign-off         +16.8     0        +9.3      0         0      20,068     ``release_1_2``
 release 1.2            sign-off         +16.8     0        +9.3      0         0      20,068     ``release_1_2``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================

@@ -29,7 +29,7 @@ the 54 new cells blue, LVT cells grey, SRAMs dark).
 |---|---|---|---|
 | 1.0 | ec3f2bc | signed off: `make signoff` and `--release` both SIGNOFF PASS | `runs/release_1_0.rst` |
 | 1.1 | e9efc2b | signed off: `make signoff` SIGNOFF PASS for both levels, `--release` SIGNOFF PASS for the ECO level | `runs/release_1_1.rst`, `runs/eco1.rst` |
-| 1.2 | c93f476 | grade signed off: the grade's run and its `--release` run SIGNOFF PASS on one clean-clone build; `make signoff` of that build lost its 1.0 and grade runs to the out-of-memory killer, so no single `make signoff` has given all three verdicts yet | `runs/release_1_2.rst`, `runs/g1150.rst`, `runs/g1150_estimate.rst` |
+| 1.2 | 4d2f6a3 | `make signoff` SIGNOFF PASS for all three levels with `lock` passing in each; the grade's `--release` run of 4d2f6a3 failed on a time-out of the timing audit, and the same run on the same build with the doubled time-outs of d8184dc SIGNOFF PASS (31 passed); no clean build of a commit with that fix yet | `runs/release_1_2.rst`, `runs/g1150.rst`, `runs/g1150_estimate.rst` |
 
 Release 1.1 is release 1.0 with change 1, the CONTROL register at APB
 offset 0x014 whose bit 0, CACHE_DISABLE, runs the unit with its instance
@@ -58,22 +58,31 @@ table. `doc/releases.rst` lists the releases with their verdicts.
 
 ## Targets and results
 
-Releases 1.0 and 1.1 are **signed off**. Release 1.2 is signed off at its
-own level but not yet by one `make signoff` of all three levels. Its column
-comes from one clean clone of commit c93f476 with an empty build folder (run
-`release_1_2`). `make signoff SIGNOFF_FLAGS=--record` there gave `hand-off
-views: pass`, `project checks: pass` and `SIGNOFF PASS solleret_itu_eco1: 29
-passed; not applicable: lock, antenna, levels, faults, record`, but the
-out-of-memory killer stopped the grade's run with three runs side by side,
-and the 1.0 run was then stopped by hand. The grade's level run alone on the
-same build with `--record` gave `SIGNOFF PASS solleret_itu_g1150: 29 passed;
-not applicable: lock, antenna, levels, faults, record`, and `signoff run
-signoff/solleret_itu_g1150.toml --release` on the same build gave
-`SIGNOFF PASS solleret_itu_g1150: 31 passed; not applicable: antenna, levels, faults`. `make signoff` now runs the levels in two waves (commit
-776ce37), and a release build with it is the next step. The 1.0 and 1.1
-columns are those of the 1.1 release build (run `release_1_1`). `lock` was
-not applicable in the runs of `make signoff` and the grade's run, whose
-clone could not see the locked limits, and passed in the release run.
+Releases 1.0 and 1.1 are **signed off**. Release 1.2 has passed `make
+signoff` for all three levels but its release run passed only after a
+change of the sign-off configurations, on the build of the commit before
+it. The 1.0, 1.1 and 1.2 columns all come from one clean clone of commit
+4d2f6a3 with an empty build folder and the locked limits beside it (run
+`release_1_2`). `make signoff SIGNOFF_FLAGS=--record` there, in two waves,
+gave `hand-off views: pass`, `project checks: pass`, `SIGNOFF PASS
+solleret_itu: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`, `SIGNOFF PASS solleret_itu_eco1: 30 passed; not applicable:
+antenna, levels, faults, record` and `SIGNOFF PASS solleret_itu_g1150: 30
+passed; not applicable: antenna, levels, faults, record`, with `lock`
+passing in all three. `signoff run signoff/solleret_itu_g1150.toml
+--release` on the same build then gave `SIGNOFF FAIL solleret_itu_g1150
+(not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions,
+record; not applicable: antenna, levels, faults`: the timing audit of the
+shift mode at SS was cut off at its 60-minute time-out in a run about 30%
+slower than the one before it. Commit d8184dc doubles every tool's
+time-out in the three configurations (`patience = 2`), and the release run
+made again on the same build with that configuration gave
+`SIGNOFF PASS solleret_itu_g1150: 31 passed; not applicable: antenna, levels, faults`. A `make signoff` and release run from one clean clone
+of a commit with the fix are the next step. Every figure equals those of
+the 1.1 release build (1.0 and 1.1) and of the first 1.2 build of commit
+c93f476 (the grade), and a clean build of c93f476 made again has the
+same final DEF, netlist and GDS for all three levels (`make
+layout-hashes`, `runs/release_1_2.rst`).
 
 | target | limit (1.0 and 1.1; 1.2 where it differs) | 1.0 | 1.1 | 1.2 | run |
 |---|---|---|---|---|---|
@@ -127,9 +136,18 @@ configuration with its `[frozen]` footprint table; the 1.2 views in
 `views/g1150`; the specification's grade section with every rule stated in
 core cycles or derived from the period worked again at 869 ps; review rows
 19 to 21; the 1.2 columns of the integration notes; CI runs the grade's
-early sign-off. Closed for the 1.2 release build: the grade's sign-off runs and its release run on one clean clone (`runs/release_1_2.rst`), with the open items of `tb/pending`.
+early sign-off. Closed for the 1.2 release build: one `make signoff` of all three levels
+from a clean clone of 4d2f6a3, SIGNOFF PASS for each with `lock` passing
+(`runs/release_1_2.rst`), with the open items of `tb/pending` below.
 
-Open (the first four are the rows of `tb/pending`):
+Open (the first item is the release; the four after it are the rows of `tb/pending`):
+
+- Release 1.2 is not signed off as one build of one commit: the grade's
+  `--release` run of 4d2f6a3 failed on a timing-audit time-out, the fix
+  (`patience = 2`, commit d8184dc) came after the build, and the release
+  run that passed with it ran on the 4d2f6a3 build. A `make signoff` and
+  release run from a clean clone of a commit with the fix are still to be
+  made (about 3.6 hours).
 
 - `make eco1-bench-poppy` fails one run, a listed miss: in the four-state
   simulator, apb_reset with seed 1 reports "rays stopped during the APB
@@ -168,8 +186,8 @@ Open (the first four are the rows of `tb/pending`):
   disable); the bench checks the old value only with the unit idle.
 - Release 1.1 was judged with the bench of its own commit, without the three
   change 1 cases added after it (CONTROL write timing, CONTROL writes cut
-  off by an APB reset, the bit changed while rays wait). Release 1.2's
-  sign-off runs them.
+  off by an APB reset, the bit changed while rays wait). The 1.2 release
+  build's runs of the 1.1 and grade levels run them.
 - CI takes 984 s (16.4 minutes) alone on commit b0de6b4, near its 20-minute aim; the grade's early sign-off runs in its flow part (`runs/ci_time.rst`).
 - In 1.2 port skew passes with 2.25 ps to spare (41.2 of 43.45 ps), and hold
   at FF with 9.3 ps, below the 10 ps margin that the hold repair aimed at.
@@ -209,7 +227,8 @@ with its bad copies, the planted faults of the flow, the early sign-off of
 | `make eco1`, `make eco1-handoff`, `make eco1-views` | the ECO of change 1 on the routed 1.0 database, and the 1.1 views |
 | `make g1150`, `make g1150-handoff`, `make g1150-views`, `make g1150-checks` | the 1.15 GHz grade on the routed 1.1 database (swap, hold repair, final files), its 1.2 views and the project's checks on its layout at 869 ps |
 | `make g1150-early`, `make g1150-port-paths`, `make g1150-ir-probe` | the grade's early sign-off (in CI), its port paths, and the share of each rail's drop on the straps above M7 |
-| `make signoff` | all three levels from a clean checkout: the 1.0 flow, the ECO, the grade, the hand-off views, the sign-off command on the three configurations and the project's checks on the three layouts; its last lines are the three verdicts, and it fails unless all are SIGNOFF PASS with every check passing |
+| `make signoff` | all three levels from a clean checkout: the 1.0 flow, the ECO, the grade, the hand-off views, the sign-off command on the three configurations in two waves (1.0 and 1.1 side by side with the project's checks on the three layouts, then the grade alone), so that the machine's 47 GiB suffice; its last lines are the three verdicts, and it fails unless all are SIGNOFF PASS with every check passing |
+| `make layout-hashes` | content hashes of the three levels' final DEF, netlist and GDS in a build (the GDS's write dates read as zero), to show that two builds made the same layouts |
 
 A release is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
 with an empty `build/`, then `signoff run` of the new release's
