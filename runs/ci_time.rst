@@ -78,3 +78,16 @@ whose sign-off RTL checks already run, so no other check was added.
 in 984 s (16.4 minutes). The tests and flow part, with the grade's early run
 (``SIGNOFF PARTIAL solleret_itu_g1150: 5 passed``), ended at 878 s, and the
 1.0 mutant check ended last at 980 s.
+
+With the doubled time-outs
+--------------------------
+
+``.ci/run`` with HOME empty, alone on a fresh clone of commit ddea7e0 (the
+configurations with ``patience = 2`` and the 1.2 release records), passed
+(exit status 0) in 949 s (15.8 minutes). The tests and flow part ended at
+859 s. That clone had no locked limits beside it, so ``lock`` was not
+applicable in its sign-off runs (``SIGNOFF PARTIAL solleret_itu_g1150: 4
+passed; not applicable: lock``), as on CI's own checkout. An earlier try of
+the same run with the whole environment cleared, not only HOME, failed in
+synthesis on the unset ``FLOW_HOME`` of the machine's flow installation
+and was stopped.
