@@ -252,22 +252,22 @@ reset, alone    effect                          first access after it
 ==============  ==============================  ===============================
 ``rst_n``       All rays in the unit are lost   ``ray_ready`` stays low until
                 and their results never         RECORD_BASE has been written.
-                appear. The cache, the record   The first transfer on a core
-                base, BASE_VALID and both       port can complete at edge
-                counters are cleared. A         R + 3, and ``l1_rsp_ready`` is
-                request on the L1 port is       high by edge R + 4. APB
-                withdrawn. The bus              accesses end with PSLVERR and
+                appear. The cache, the record   No transfer on a core port
+                base, BASE_VALID and both       completes before edge R + 4,
+                counters are cleared. A         and ``l1_rsp_ready`` is high
+                request on the L1 port is       by that edge. APB accesses
+                withdrawn. The bus              end with PSLVERR and
                 pass-through is unaffected.     no effect until the APB side
                                                 sees the core's reset notice
                                                 end, 31 ``clk`` cycles after
                                                 edge R + 2 and up to three
                                                 ``pclk`` cycles later.
 ``presetn``     The APB slave returns to idle   The first access completes
-                and an access in progress is    normally and can complete at
-                abandoned. A write in it may    edge P + 3. It can take more
-                or may not take effect.         wait states while the
-                Rays keep flowing, and the      abandoned access's handshake
-                registers and cache are kept.   returns to idle.
+                and an access in progress is    normally, not before edge
+                abandoned. A write in it may    P + 4. It can take more wait
+                or may not take effect.         states while the abandoned
+                Rays keep flowing, and the      access's handshake returns to
+                registers and cache are kept.   idle.
 ==============  ==============================  ===============================
 
 Software repeats any access that ended with PSLVERR or that an APB reset
@@ -314,9 +314,11 @@ Every register lives in the core domain, so each access crosses into
 ``clk`` through a two-stage synchronizer, is performed there, and returns an
 acknowledge through a two-stage synchronizer on ``pclk``. An access
 therefore takes several ``pclk`` cycles, and the count varies with the phase
-of the two clocks. ``clk`` must run while software makes accesses, except
-while the core domain is in reset. The number of wait states has not been
-measured on the bench, and the master must accept any number.
+of the two clocks. ``clk`` must run while software makes accesses, also
+while the core domain is in reset, because the APB side sees a core reset
+only after a ``clk`` edge with ``rst_n`` low. At power-up an access can wait
+until ``clk`` has started. The number of wait states has not been measured
+on the bench, and the master must accept any number.
 
 Power
 -----
@@ -430,8 +432,9 @@ them. These figures rest on that typical view and are estimates:
 - the clock arrival and slew at the SRAM clock pins;
 - the static IR drop and the power, in which each SRAM is counted at 1.5 mW.
 
-Every port is registered inside the block, and no timing arc of the views
-passes through an SRAM.
+Every port is registered inside the block, except for the paths by which
+``rst_n`` and ``presetn`` force the handshake outputs low (section Resets),
+and no timing arc of the views passes through an SRAM.
 
 Scan
 ----

@@ -7,7 +7,10 @@ records are fetched from the L1 on the south edge. Software sets the record
 base, invalidates the instance cache, reads the hit and miss counters and,
 from release 1.1, can take the cache out of use, all over APB on the north
 edge. The SM's L1 return bus passes through the unit from south to north.
-Every port is registered inside the block.
+Every port is registered inside the block, except that ``rst_n`` forces
+``ray_ready``, ``res_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` low, and
+``presetn`` forces ``apb_pready`` low, through logic and without a clock edge
+(see Reset).
 
 Ports
 -----
@@ -94,8 +97,8 @@ its result is taken. With ``res_ready`` held low it therefore accepts exactly
 - while a write of RECORD_BASE waits for the rays already accepted to read
   their records (see the register map);
 - while both input registers are full. This lasts while all 64 slots are
-  taken, and for a single cycle when a second ray arrives while the first
-  waits for the lookup port or the stash (see Requests that meet).
+  taken, and for one or two cycles when a second ray arrives while the first
+  waits for the lookup port, the stash or both (see Requests that meet).
 
 Every field value is accepted. The tag is not interpreted and may repeat.
 Special floating-point values follow the specification's arithmetic.
@@ -169,7 +172,7 @@ Bus pass-through
 ----------------
 
 ``bus_out`` carries ``bus_in`` two ``clk`` cycles later: the value sampled at
-edge ``n`` appears on ``bus_out`` after edge ``n + 2``, bit for bit. The bus
+edge ``n`` appears on ``bus_out`` after edge ``n + 1``, bit for bit. The bus
 has no qualifier, no reset and no clock gating, and neither reset affects it.
 ``bus_out`` is unknown for the first two cycles of ``clk``. In shift mode the
 bus flops are part of the scan chains, so ``bus_out`` then carries chain
@@ -190,8 +193,10 @@ acknowledge crosses back. The number of wait states depends on the phase of
 the two clocks and can be larger when the previous access's handshake has not
 yet returned to idle, and a write of RECORD_BASE also waits until every ray
 already accepted has read its record. It is not fixed, and the master must
-accept any number. ``clk`` must run for an access to complete, except while the core
-domain is in reset.
+accept any number. ``clk`` must run for an access to complete, also while
+the core domain is in reset, because the APB side sees a core reset only
+after a ``clk`` edge with ``rst_n`` low. Until that edge an access can wait,
+at power-up for as long as ``clk`` has not started.
 
 An access takes effect in the core domain in a single core cycle, which
 lies after the setup cycle of the access and before its completion.
@@ -202,7 +207,8 @@ with an error, and the effect of each register, are given in the register
 map.
 
 While the APB side sees the core domain in reset, it completes every access
-with at most one wait state, with ``apb_pslverr`` high and no effect.
+with ``apb_pslverr`` high and no effect, after at most one wait state or at
+edge P + 4 of an APB reset (see Reset), whichever is later.
 
 Scan ports
 ----------
@@ -222,8 +228,11 @@ and returns one ray every 6 cycles on average with one dot-product unit
 (176.7 million rays per second at 943 ps, 191.8 million at 869 ps in
 release 1.2) and one every 3 cycles with two.
 Intake alone can take a ray in most cycles, so a burst of up to 66
-rays is accepted faster than it is served. Misses lower the sustained rate
-only when the L1 is slow enough that all 64 slots fill.
+rays is accepted faster than it is served. With one unit, misses lower the
+sustained rate only when the L1 is slow enough that all 64 slots fill. With
+two, rays that each need a fill of their own are served at best one every 4
+cycles, whatever the L1's latency, because the three beats and the issue
+read of each such ray share the record SRAMs.
 
 The hit latency is counted from the accepting edge, as edge 0, to the first
 edge at which ``res_valid`` is high. For a ray that hits the cache and is
@@ -299,8 +308,8 @@ synchronizer on its own clock. In this section, edge R is the first ``clk``
 edge at which ``rst_n`` is high, and edge P the first ``pclk`` edge at which
 ``presetn`` is high. When the pin rises close to that edge, the synchronizer
 can take it one edge later, and the edges named below move by one. The
-domain leaves reset at edge R + 2 (P + 2), and the first transfer can
-complete at edge R + 3 (P + 3).
+domain leaves reset at edge R + 2 (P + 2), and no transfer completes before
+edge R + 4 (P + 4).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

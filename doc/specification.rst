@@ -148,9 +148,9 @@ plane when it is the low plane and ``r`` is positive, or the high plane and
 forms the exact value ``p r + off`` and rounds it once:
 
 - entry: ``off = off_down``, rounded toward minus infinity, then flushed
-  as above, then stepped one ulp down;
-- exit: ``off = off_up``, rounded toward plus infinity, then flushed, then
-  stepped one ulp up.
+  to a zero of the sign of the exact value, then stepped one ulp down;
+- exit: ``off = off_up``, rounded toward plus infinity, then flushed to a
+  zero of the sign of the exact value, then stepped one ulp up.
 
 The step moves to the next binary32 value in that direction among zero and
 the normal numbers: the step down from ``+0`` or ``-0`` gives ``-2^-126``,
@@ -517,7 +517,9 @@ the request is up. The read data crosses as a word held by the core side
 while the acknowledge is up. The APB side's held words have no reset. While
 the core domain is in reset, the APB slave completes each access at once with
 PSLVERR and no effect. It learns this from a two-stage synchronized copy of
-the core domain's reset.
+the core's reset notice (``reset_notice``), a ``clk`` flop that the core
+reset sets only at a ``clk`` edge, so with ``clk`` stopped the APB side does
+not see a core reset.
 
 Crossings at a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -604,9 +606,9 @@ capture window of one ``pclk`` edge (the setup and hold of the two sampling
 points and the difference of their delays from the launch term), and it
 does not depend on the core period. The case cannot arise while the master's
 APB outputs meet their input delay at every ``pclk`` edge, including the one
-at which ``presetn`` falls. The constraints assume that, but the integration
-notes do not require it, and the testbench's APB master clears select and
-enable as ``presetn`` falls. The case is open at both periods.
+at which ``presetn`` falls. The constraints assume that and the integration
+notes require it, but the testbench's APB master clears select and enable
+as ``presetn`` falls. The case is open at both periods.
 
 A zero-delay simulation cannot split the two samples. The smallest case
 that shows the hazard is a timed simulation of the routed netlist that
