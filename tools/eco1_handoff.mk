@@ -1,7 +1,7 @@
 # change 1 (cache disable): hand-off views of release 1.1 from the ECO's
 # routed database, by the script of release 1.0
-# The 1.15 GHz grade builds its own views by these rules, with its folder,
-# database and CORE_PERIOD_PS set.
+# The 1.15 GHz grade and the change 2 levels build their own views by these
+# rules, with their folder, database, constraints and CORE_PERIOD_PS set.
 ECO1_HANDOFF ?= $(ECO1_BUILD)/handoff
 ECO1_HANDOFF_TARGET ?= eco1-handoff
 ECO1_HANDOFF_BUILD ?= $(ECO1_BUILD)/layout
@@ -10,6 +10,8 @@ ECO1_HANDOFF_DB = $(ECO1_HANDOFF_BUILD)/$(ECO1_HANDOFF_STAGE).odb
 ECO1_HANDOFF_DEF ?= $(ECO1_BUILD)/final/$(FLOW_TOP).def
 ECO1_HANDOFF_GDS ?= $(ECO1_BUILD)/final/$(FLOW_TOP).gds
 ECO1_HANDOFF_THREADS ?= 4
+ECO1_HANDOFF_CONSTRAINTS ?= $(ECO1_PROJECT)/constraints
+ECO1_HANDOFF_SCAN_EN ?= timed
 ECO1_HANDOFF_VIEWS = $(ECO1_HANDOFF)/$(FLOW_TOP)
 ECO1_HANDOFF_LIBS = $(addprefix $(ECO1_HANDOFF_VIEWS),_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
 
@@ -28,7 +30,7 @@ eco1_mark_generated = for file in $(1); do sed -i '1,2{/generated-by: /d}' $$fil
 # constraints of the timing views, from the patched copy
 $(ECO1_HANDOFF)/func_views.sdc $(ECO1_HANDOFF)/shift_views.sdc: $(ECO1_HANDOFF)/%_views.sdc: $(ECO1_BUILD)/design.json
 	@mkdir -p $(ECO1_HANDOFF)
-	sed '/^[[:space:]]*set_driving_cell/d' $(ECO1_PROJECT)/constraints/$*.sdc > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(ECO1_HANDOFF_CONSTRAINTS)/$*.sdc > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "set_driving_cell is left in $@"; rm -f $@; exit 1; }
 
 $(ECO1_HANDOFF)/views.key: $(ECO1_HANDOFF)/func_views.sdc $(ECO1_HANDOFF)/shift_views.sdc flow-force
@@ -75,8 +77,9 @@ endef
 $(eval $(call eco1_handoff_report,check-stage-delays,stage_delays.txt,^(pass|FAIL) stage delays: ,scripts/stage_delays.py))
 $(eval $(call eco1_handoff_report,check-fanout,fanout.txt,^(pass|FAIL) largest fan-out ,scripts/fanout.py))
 
-# views against each other, with scan_en timed in the shift mode
-eco1_check_views = $(PYTHON) scripts/check_views.py --scan-en timed --lef $(1) --netlist $(ECO1_HANDOFF_VIEWS).v \
+# views against each other, with scan_en timed in the shift mode (held by
+# case analysis in both modes for a level on the 1.0 constraints)
+eco1_check_views = $(PYTHON) scripts/check_views.py --scan-en $(ECO1_HANDOFF_SCAN_EN) --lef $(1) --netlist $(ECO1_HANDOFF_VIEWS).v \
 	--ss $(2) --ff $(3) --shift-ss $(4) --shift-ff $(5)
 
 eco1-check-views:
