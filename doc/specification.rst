@@ -496,7 +496,8 @@ before that edge is lost with the rest of the state.
 A core reset empties the stash, the reorder buffer, the slot states, the
 line states and tags, the request queue and the output register, and clears
 the record base, its valid flag, both counters and, in release 1.1, the
-CACHE_DISABLE bit. ``ray_ready`` stays low after a core reset until the
+CACHE_DISABLE bit. It leaves the APB handshake's acknowledge as it stands
+(section Crossings at a reset). ``ray_ready`` stays low after a core reset until the
 record base has been written. The L1 port belongs to the core reset domain:
 a core reset also cancels the unit's outstanding requests at the L1, and no
 beat for a request made before the reset arrives after it. The bus
@@ -543,10 +544,10 @@ synchronizer stage, so they have settled at least one core period before
 they are used. The answer words settle within one core period of the
 answering edge, and the APB side takes them no earlier than two ``pclk``
 periods after it, which leaves 9.06 ns at 943 ps and 9.13 ns at 869 ps.
-Outside a reset the handshake orders every reload. The APB side loads new
-held words only after it has seen the acknowledge low, and the core lowers
-the acknowledge only after it has seen the request low and stopped using
-the words.
+The handshake orders every reload, across a core reset too. The APB side
+loads new held words only after it has seen the acknowledge low, and the
+core lowers the acknowledge only after it has seen the request low and
+stopped using the words.
 
 APB reset
 ^^^^^^^^^
@@ -622,20 +623,16 @@ the gate's enable low at that edge.
 Core reset and the answer words
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A core reset forces the acknowledge low. While the request is still up, the
-answer gate opens again at the second core edge of the reset and loads the
-error answer (PSLVERR with data 0). If the APB side had already taken the
-earlier acknowledge into its first synchronizer stage, it completes the
-access two ``pclk`` edges later with the answer words as they then stand.
-When the second core edge of the reset falls less than one core period
-before that completing edge, each bit of ``apb_prdata`` and ``apb_pslverr``
-can come from either answer, and the flops that take them can go
-metastable. A read can then complete without PSLVERR and with part of its
-value cleared, or with PSLVERR and a value other than 0, which the interface
-does not allow. A write is not affected, because its effect is lost with the
-reset either way. The window is up to one core period per access (943 ps,
-869 ps), so the rule fails at both periods. It is open, and a zero-delay
-simulation cannot show it either.
+The core reset does not clear the acknowledge, and the answer gate opens
+only for a request that the core has not answered (``request_seen`` high and
+``acknowledge`` low). The answer words of a request are therefore loaded
+once, at the edge that raises the acknowledge, and stay as they are until
+the core has seen the request low, whenever a core reset comes and however
+short it is. An access that the core performed before the reset completes
+with its own answer. A request that the core sees during the reset or its
+notice is answered once, with PSLVERR and data 0. In both cases the APB side
+takes the words two ``pclk`` edges after it first sees the acknowledge, as
+outside a reset.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -741,7 +738,8 @@ arrays, with no change of function.
 Change 1, the cache disable of release 1.1, leaves the frozen RTL as it is.
 Its RTL change is a patch that the build applies to a copy of the sources,
 and its layout is a functional ECO on the routed release 1.0 database, so
-that release 1.0 can still be rebuilt and signed off.
+that release 1.0 can still be rebuilt and signed off. Change 2 is made the
+same way on each of the three releases (section Change 2 ECO).
 
 Change 1 ECO
 ------------
@@ -884,7 +882,7 @@ times shrink.
      - settled within T, taken after two ``pclk`` periods
      - 9.06 ns to spare
      - 9.13 ns to spare
-     - holds outside a core reset
+     - holds
    * - Held words after an APB reset drops the request
      - last used 3T after E1, reloaded 5 ns after E1
      - 2.17 ns to spare
@@ -939,12 +937,53 @@ times shrink.
      - fails, open
    * - A read that completes during a core reset returns its value, or
        PSLVERR with 0
-     - the answer words held until the APB side takes them
-     - can return a mix
-     - can return a mix
-     - fails, open
+     - the answer words loaded once for each request
+     - no time involved
+     - no time involved
+     - holds
 
-The last two rows fail for reasons that do not depend on the period, and
-section Crossings at a reset gives the conditions and the smallest case that
-would show each. Neither can be tested while the testbench is locked for the
-grade.
+The row of an access cut off by an APB reset fails for a reason that does
+not depend on the period, and section Crossings at a reset gives the
+conditions and the smallest case that would show it. It is not tested.
+
+Change 2 ECO
+------------
+
+Change 2 stops the core reset from clearing the APB handshake's
+acknowledge, so that the answer words of a request are loaded once (section
+Crossings at a reset). The acknowledge's next state becomes ``answer |
+(acknowledge & request_seen)``, and nothing else changes. The patch in
+``eco/change2`` is applied to a copy of the sources, after the change 1
+patches where the release has them, and release 1.3 puts the change on each
+of the three products as an ECO on its routed database:
+
+===========================  ===========  ===========
+sign-off level               start        core period
+===========================  ===========  ===========
+``solleret_itu_eco2``        release 1.0  943 ps
+``solleret_itu_eco1_eco2``   release 1.1  943 ps
+``solleret_itu_g1150_eco2``  release 1.2  869 ps
+===========================  ===========  ===========
+
+In all three routed netlists the acknowledge's next state comes from one
+AND3 of the synchronized request, the buffered inverted core reset and the
+term ``answer | acknowledge``. The edit moves the gate's reset input onto the
+net of the synchronized request, which already drives another of its
+inputs, so the gate computes the new next state with no cell added, removed,
+resized or moved. Two nets change their pins and are routed again. The edit
+finds the gate by tracing its inputs back to the last stage of the core
+reset synchronizer and to the request synchronizer, and stops if it finds
+anything else. ``runs/eco2.rst`` records the edit and its timing.
+
+Each level's configuration takes the locked limits of the release it
+changes and compares the layout with that release's: ports, pins, pin
+order, outline, placement, clock tree and base layers are kept. Its goals,
+from the size of the edit, are no cell added, removed, resized or moved and
+at most five nets rerouted (the two nets whose pins change and up to three
+neighbours that the router may move). ``files.synth`` is the synthesis of
+the patched RTL by the 1.0 script (``make eco2`` and ``make eco1-eco2``
+build it; the grade's level takes that of 1.1 with change 2). The
+equivalence tool proves each edited netlist equal to it register by
+register, and each start netlist different from it at the acknowledge
+(``make eco2-equivalence``, ``make eco2-equivalence-fails`` and the same
+for ``eco1-eco2`` and ``g1150-eco2``).
