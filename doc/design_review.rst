@@ -423,4 +423,6 @@ found one more fault. Neither depends on the period, and no review had
 shown either. A launch that meets an APB reset can repeat the previous
 access when the master clears its select asynchronously, and a core reset
 can tear the answer of a read that is completing. Both are described in the
-specification (Crossings at a reset) and stay open.
+specification (Crossings at a reset). The first stays open. Change 2 mends
+the second in every product (specification, Change 2 ECO), and the
+short_reset run of its bench tests it (run ``eco2``).

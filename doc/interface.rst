@@ -345,11 +345,10 @@ counters and, in release 1.1, CONTROL are cleared. After the reset:
 - An APB access in progress when ``rst_n`` falls completes with PSLVERR and
   no effect, or normally if the core performed it before the reset, in which
   case its effect is lost with the registers. No access in progress takes
-  effect after the reset, however short the reset.
-- A read that completes within about one core period after the second
-  ``clk`` edge of the reset can return a mix of its value and the error answer, in
-  ``apb_prdata`` and ``apb_pslverr`` alike. This is an open fault of every
-  release (specification, Crossings at a reset).
+  effect after the reset, however short the reset. The core answers each
+  access once, and a reset does not change an answer that the APB side is
+  taking, so a read returns either its value without PSLVERR or 0 with
+  PSLVERR.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

@@ -784,7 +784,8 @@ pipeline stage is added, so the schedule above holds in cycles. It replaces
 the 1.1 macro at the top without other change. The ports, pin positions and
 pin order, the outline of 230.04 by 153.36 um and the macro places are those
 of release 1.1, so its LEF differs from the 1.1 LEF only inside the outline.
-Releases 1.0 and 1.1 remain products at 943 ps. The rest of this document
+Releases 1.0 and 1.1 remain products at 943 ps, and all three take change 2
+in release 1.3 (section Change 2 ECO). The rest of this document
 holds for all three releases, except where this section gives a figure at
 869 ps.
 
