@@ -54,8 +54,10 @@ final-checks:
 eco1-checks:
 	@$(MAKE) --no-print-directory checks $(ECO1_CHECKS)
 
+# The layouts that the ECO levels start from are read, never made, by the
+# levels themselves, so they are built first and in this order.
 .PHONY: signoff
-signoff: $(SIGNOFF_BUILDS)
+signoff: final eco1 g1150 $(SIGNOFF_BUILDS)
 	@mkdir -p $(BUILD)/signoff
 	@handoff=pass; \
 	for target in $(addsuffix -handoff,$(SIGNOFF_BUILDS)); do \
