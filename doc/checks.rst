@@ -170,7 +170,7 @@ request or result is seen.
 Layout hashes
 -------------
 
-``make layout-hashes`` prints the SHA-256 of the three levels' final DEF,
+``make layout-hashes`` prints the SHA-256 of the six levels' final DEF,
 netlist and GDS in a build (``scripts/layout_hash.py``), so that two builds
 can be seen to have made the same layouts. It judges nothing; it fails on a
 missing file and on a GDS stream that does not parse to its end. A GDS
@@ -180,6 +180,28 @@ stands. On the grade's GDS of the 1.2 release build, a copy whose library
 date was a year later hashed the same, a copy with one coordinate of the
 first shape moved by one unit hashed differently, and a copy cut in half
 failed with exit status 1.
+
+Change 2
+--------
+
+``make eco2-checks``, ``make eco1-eco2-checks`` and ``make
+g1150-eco2-checks`` run every check above on the layouts of change 2, with
+the period of the release each changes. Three more checks belong to the
+change itself:
+
+- ``make eco2-equivalence`` (and ``eco1-eco2-``, ``g1150-eco2-``) proves the
+  edited netlist equal to the synthesis of its patched RTL, register by
+  register with scan held off. ``make eco2-equivalence-fails`` (and the
+  same for the other two) runs the same proof on the start netlist, which
+  must fail, and fail at the acknowledge.
+- ``make eco2-answer-watch`` runs every bench run on both patched copies
+  with ``tests/answer_watch.sv`` bound into the register block. At every
+  ``pclk`` edge at which the APB side takes the answer words, they must not
+  have changed within one core period.
+- ``make eco2-bench-fails`` takes the RTL change back from both copies and
+  runs short_reset on the bench alone and with the watch. It passes only if
+  the bench fails on its PSLVERR timing rule and the watch reports a
+  violation.
 
 What the checks leave open
 --------------------------
