@@ -697,3 +697,31 @@ delay at every ``pclk`` edge, the edge at which ``presetn`` falls included,
 in every release. A master that clears them asynchronously with
 ``presetn`` can make the block repeat its previous access (Solleret-ITU
 specification, Crossings at a reset), an open fault of every release.
+
+Release 1.3
+-----------
+
+Release 1.3 puts change 2 on each product (Solleret-ITU specification,
+Change 2 ECO), as three macros:
+
+===========================  ========  ==========  ========================
+macro (sign-off level)       replaces  ``clk``     timing views
+===========================  ========  ==========  ========================
+``solleret_itu_eco2``        1.0       943 ps      ``views/eco2/``
+``solleret_itu_eco1_eco2``   1.1       943 ps      ``views/eco1_eco2/``
+``solleret_itu_g1150_eco2``  1.2       869 ps      ``views/g1150_eco2/``
+===========================  ========  ==========  ========================
+
+Each replaces the macro of its release without any change at the top. Its
+outline, pins and pin order, LEF, grid, clock tree, placement and every cell
+are those of that release, and only two nets inside the core domain are
+routed again. For the integrator it differs in these points:
+
+- An APB access that is in progress when ``rst_n`` falls is answered once.
+  A read returns its value without PSLVERR or 0 with PSLVERR, never a mix
+  (Solleret-ITU interface, Reset).
+- The timing views differ from those of the replaced release by up to
+  0.31 ps in some figures, with the same pins and arcs. Skew, slew, static
+  drop, power and the margins of section Timing margins are those of the
+  replaced release (run ``release_1_3``).
+

@@ -50,4 +50,7 @@ grade swap and hold    grade finish     +10.3     0        +10.0     0         0
 grade, whole run       sign-off         +16.8     0        +9.3      0         0      20,068     ``g1150``
 1.2, first build       sign-off         +16.8     0        +9.3      0         0      20,068     ``release_1_2``
 release 1.2            sign-off         +16.8     0        +9.3      0         0      20,068     ``release_1_2``
+release 1.3, on 1.0    sign-off         +32.2     0        +10.6     0         0      20,063     ``release_1_3``
+release 1.3, on 1.1    sign-off         +15.5     0        +10.6     0         0      20,064     ``release_1_3``
+release 1.3, on 1.2    sign-off         +16.8     0        +9.3      0         0      20,068     ``release_1_3``
 =====================  ===============  ========  =======  ========  ========  =====  =========  =============================
