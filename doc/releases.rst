@@ -43,7 +43,31 @@ version  commit     verdicts                                                    
                     of d8184dc (``patience = 2``): SIGNOFF PASS
                     solleret_itu_g1150: 31 passed; not applicable: antenna,
                     levels, faults
+1.3      02f45f2    ``make signoff``: SIGNOFF PASS solleret_itu_eco2: 30           ``runs/release_1_3.rst``
+                    passed; not applicable: antenna, levels, faults, record
+
+                    ``make signoff``: SIGNOFF PASS solleret_itu_eco1_eco2: 30
+                    passed; not applicable: antenna, levels, faults, record
+
+                    ``make signoff``: SIGNOFF PASS solleret_itu_g1150_eco2:
+                    30 passed; not applicable: antenna, levels, faults,
+                    record
+
+                    ``--release`` of the same build: SIGNOFF PASS
+                    solleret_itu_g1150_eco2: 31 passed; not applicable: antenna,
+                    levels, faults
 =======  =========  =============================================================  ======================
+
+Release 1.3 puts change 2 on releases 1.0, 1.1 and 1.2 as three macros,
+each an ECO on the routed database of the release it changes, with the
+sign-off levels ``solleret_itu_eco2``, ``solleret_itu_eco1_eco2`` and
+``solleret_itu_g1150_eco2`` and views in ``views/eco2``,
+``views/eco1_eco2`` and ``views/g1150_eco2``. ``make signoff`` now signs
+off these three levels by default. Its release build is one clean clone of
+02f45f2 with the locked limits beside it; a first build, of bfc204e,
+stopped after 11 minutes because ``make signoff`` did not yet build the 1.1
+timing views that the grade reads, and 02f45f2 changes only that. Only the
+grade's level had a ``--release`` run, since each takes over an hour alone.
 
 Release 1.2 is the 1.15 GHz grade of release 1.1 at 869 ps, made by a
 threshold swap and hold repair on the routed 1.1 database, and its views are
@@ -54,7 +78,7 @@ grade alone. The grade's ``--release`` run on that build failed when the
 timing audit of the shift mode was cut off at its 60-minute time-out; the
 configurations of d8184dc double every time-out, and the release run with
 them on the same build is the second ``--release`` line. Release 1.2 is not
-yet one build of one commit with that fix. A first build, of commit c93f476, ran three levels side by side
+one build of one commit with that fix. A first build, of commit c93f476, ran three levels side by side
 and lost the grade's run to the out-of-memory killer; the grade alone and
 its ``--release`` run passed on that build, and this build made the same
 layouts again (``runs/release_1_2.rst``). Release 1.2 was judged with the
