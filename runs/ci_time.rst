@@ -91,3 +91,16 @@ passed; not applicable: lock``), as on CI's own checkout. An earlier try of
 the same run with the whole environment cleared, not only HOME, failed in
 synthesis on the unset ``FLOW_HOME`` of the machine's flow installation
 and was stopped.
+
+With change 2
+-------------
+
+From release 1.3 on, the two RTL sign-off parts run on the products, 1.0
+with change 2 and 1.1 with change 2, whose benches carry the change 2 sweep
+in short_reset. ``.ci/run`` with HOME empty, alone on a fresh clone of
+commit 1eb8457, passed (exit status 0) in 1,370 s (22.8 minutes), over the
+20-minute aim. The tests and flow part ended at 997 s. The part of 1.0 with
+change 2 ended last, at 1,369 s: its bench check took 934 s and its mutant
+check 1,361 s, against 417 s and 947 s for 1.1 with change 2 on as many
+cores. The clone had no locked limits beside it, so ``lock`` was not
+applicable.

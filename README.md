@@ -221,7 +221,7 @@ Open (the first items are the release; the three after them are the rows of `tb/
   change 1 cases added after it (CONTROL write timing, CONTROL writes cut
   off by an APB reset, the bit changed while rays wait). The 1.2 release
   build's runs of the 1.1 and grade levels run them.
-- CI takes 949 s (15.8 minutes) alone on commit ddea7e0, near its 20-minute aim; the grade's early sign-off runs in its flow part (`runs/ci_time.rst`).
+- CI takes 1,370 s (22.8 minutes) alone on commit 1eb8457, over its 20-minute aim; the RTL sign-off of 1.0 with change 2 ends last (bench 934 s, mutants 1,361 s), and the grade's early sign-off runs in its flow part (`runs/ci_time.rst`).
 - In 1.2 port skew passes with 2.25 ps to spare (41.2 of 43.45 ps), and hold
   at FF with 9.3 ps, below the 10 ps margin that the hold repair aimed at.
 - The sign-off notes of 1.0 stand for all releases: the DRC deck ran on 77
@@ -242,7 +242,7 @@ change 2 and of 1.1 with change 2, on their patched copies (the grade
 shares the second), and `make flow-ci`
 (synthesis and layout through the stitched placement, the floorplan check
 with its bad copies, the planted faults of the flow, the early sign-off of
-1.0 and of the grade, and equivalence). Run alone on a fresh clone of commit ddea7e0 with HOME empty, it passed in 949 s (15.8 minutes) (`runs/ci_time.rst`).
+1.0 and of the grade, and equivalence). Run alone on a fresh clone of commit 1eb8457 with HOME empty, it passed in 1,370 s (22.8 minutes) (`runs/ci_time.rst`).
 
 | target | what it does |
 |---|---|
